@@ -129,6 +129,15 @@ module lr_input (
     end
   end
 
+  // Mark the slot written in the last cycle, whose checks are those made at the port
+  logic [1:0] fresh;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      fresh[k] <= take && write_slot == 1'(k);
+    end
+  end
+
   // Head beat
   // A copy of the head beat is kept in a register of its own, so that the wide fan-out of the head
   // starts at a flop and not behind the buffer's read multiplexer.
@@ -167,7 +176,6 @@ module lr_input (
   // hold only if the expectation did not change in the last cycle, which costs one cycle when a
   // header follows a header at once.
   logic       settled;
-  logic [32:0] checked [2];
   logic [1:0] known_flag;
   logic [1:0] expected_flag;
   logic [1:0] unit_bad_flag;
@@ -181,21 +189,52 @@ module lr_input (
   logic       frame_clear;
 
   // Check a beat as it arrives and again in every cycle that it waits
-  always_comb begin
+  // The beat at the port is checked in every cycle, taken or not, and each waiting beat on its own.
+  // The flags of a slot written in the last cycle are those of the port, chosen behind the
+  // registers, so that the port's take signal does not reach the compares (r06).
+  typedef struct packed {
+    logic known;
+    logic expected;
+    logic unit_bad;
+    logic unit_cr;
+    logic row_bad;
+  } header_flags_t;
+
+  function automatic header_flags_t header_check(input logic [32:0] beat, input logic [1:0] kind,
+                                                 input logic [1:0] plane, input logic group,
+                                                 input logic [1:0] row_kind, input logic [12:0] row,
+                                                 input logic last_due_now);
+    header_flags_t flags;
+    flags.known = beat[31:28] == TYPE_FRAME || beat[31:28] == TYPE_UNIT || beat[31:28] == TYPE_ROW;
+    flags.expected = beat[31:28] == {2'b00, kind};
+    flags.unit_bad = beat[27:26] != plane || beat[25:24] == 2'd3 || beat[32];
+    flags.unit_cr = beat[27:26] == 2'd2;
+    flags.row_bad = beat[27] != group || beat[26:25] != row_kind || beat[12:0] != row
+        || beat[32] != last_due_now;
+    return flags;
+  endfunction
+
+  header_flags_t       port_header_q;
+  header_flags_t [1:0] entry_header_q;
+  header_flags_t [1:0] header_flag;
+
+  always_ff @(posedge clk) begin
+    port_header_q <= header_check({cdef_last, cdef_data}, expect_type, expect_plane, expect_group,
+        expect_kind, expect_row, expect_beats == 7'd0);
     for (int k = 0; k < 2; k++) begin
-      checked[k] = take && write_slot == 1'(k) ? {cdef_last, cdef_data} : entry[k];
+      entry_header_q[k] <= header_check(entry[k], expect_type, expect_plane, expect_group,
+          expect_kind, expect_row, expect_beats == 7'd0);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 2; k++) begin
-      known_flag[k] <= checked[k][31:28] == TYPE_FRAME || checked[k][31:28] == TYPE_UNIT
-          || checked[k][31:28] == TYPE_ROW;
-      expected_flag[k] <= checked[k][31:28] == {2'b00, expect_type};
-      unit_bad_flag[k] <= checked[k][27:26] != expect_plane || checked[k][25:24] == 2'd3 || checked[k][32];
-      unit_cr_flag[k] <= checked[k][27:26] == 2'd2;
-      row_bad_flag[k] <= checked[k][27] != expect_group || checked[k][26:25] != expect_kind
-          || checked[k][12:0] != expect_row || checked[k][32] != (expect_beats == 7'd0);
+      header_flag[k] = fresh[k] ? port_header_q : entry_header_q[k];
+      known_flag[k] = header_flag[k].known;
+      expected_flag[k] = header_flag[k].expected;
+      unit_bad_flag[k] = header_flag[k].unit_bad;
+      unit_cr_flag[k] = header_flag[k].unit_cr;
+      row_bad_flag[k] = header_flag[k].row_bad;
     end
   end
 
@@ -233,23 +272,37 @@ module lr_input (
         || beat[31:22] > width[15:6] || (beat[31:22] == width[15:6] && width[5:0] == 6'd0);
   endfunction
 
-  logic port_size;
-  logic port_band;
+  // The checks of the beat at the port are registered in every cycle, taken or not, and the choice
+  // between them and the checks of the waiting beats is made behind the registers. A choice ahead of
+  // the registers let synthesis share one compare between the port and the buffer, which put the
+  // port's take signal in front of the compare (-106.7 ps at SS after global routing, r06).
+  logic       port_size;
+  logic       port_band;
+  logic       port_size_q;
+  logic       port_band_q;
+  logic [1:0] entry_size_flag;
+  logic [1:0] entry_band_flag;
 
   assign port_size = size_check({cdef_last, cdef_data});
   assign port_band = band_check({cdef_last, cdef_data}, port_width);
 
   always_ff @(posedge clk) begin
+    port_size_q <= port_size;
+    port_band_q <= port_band;
     for (int k = 0; k < 2; k++) begin
+      entry_size_flag[k] <= size_check(entry[k]);
+      entry_band_flag[k] <= band_check(entry[k], port_width);
       if (take && write_slot == 1'(k)) begin
-        size_flag[k] <= port_size;
-        band_flag[k] <= port_band;
         aligned_flag[k] <= cdef_data[5:0] == 6'd0;
         band_end[k] <= {3'd0, 8'({1'b0, cdef_data[28:22]} + {3'd0, cdef_data[10:6]}), cdef_data[5:0]};
-      end else begin
-        size_flag[k] <= size_check(entry[k]);
-        band_flag[k] <= band_check(entry[k], port_width);
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      size_flag[k] = fresh[k] ? port_size_q : entry_size_flag[k];
+      band_flag[k] = fresh[k] ? port_band_q : entry_band_flag[k];
     end
   end
 
