@@ -150,7 +150,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/ostuni_lr.toml
 CI := build/ci
 
-.PHONY: ci test-model test-units test-bench check-floorplan early signoff-function
+.PHONY: ci test-model test-units test-bench check-floorplan early signoff-function check-power-sources
 
 test-model:
 	python3 tests/test_model.py
@@ -178,15 +178,22 @@ check-floorplan: $(FLOW)/3_2_place.odb
 	PLACED_DB=$(FLOW)/3_2_place.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 	PLACED_DB=$(FLOW)/3_2_place.odb bash tests/check_floorplan/run.sh
 
-ci: test-model test-units signoff-function flow-ci early check-floorplan
+# Write the power feed points again from the grid and compare them with the committed ones
+check-power-sources: $(FLOW)/2_5_pdn.odb
+	POWER_DB=$(FLOW)/2_5_pdn.odb POWER_OUT=$(CI)/ostuni_lr.power.toml \
+	  openroad -exit -no_init -threads 1 scripts/power_sources.tcl
+	diff -u signoff/ostuni_lr.power.toml $(CI)/ostuni_lr.power.toml
+
+ci: test-model test-units signoff-function flow-ci early check-floorplan check-power-sources
 
 # Clock tree, routing and finishing
 CTS := build/cts
 VIEWS := build/handoff/views
 
-.PHONY: cts route finish views signoff own-checks
+.PHONY: cts global_route route finish views signoff own-checks
 
 cts: $(CTS)/4_cts.odb
+global_route: $(CTS)/5_1_grt.odb
 route: $(CTS)/5_2_route.odb
 finish: $(CTS)/6_final.gds
 
@@ -197,11 +204,17 @@ $(CTS)/4_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(CTS)
 	$(call run_stage,cts)
 
-$(STAMPS)/route: $(CTS)/4_cts.odb FORCE
-	$(call fingerprint,$< flow/route.tcl flow/corners.tcl $(SDC_FUNC))
+$(STAMPS)/global_route: $(CTS)/4_cts.odb FORCE
+	$(call fingerprint,$< flow/global_route.tcl flow/corners.tcl $(SDC_FUNC))
 
-$(CTS)/5_2_route.odb: $(STAMPS)/route
-	$(call run_stage,route)
+$(CTS)/5_1_grt.odb: $(STAMPS)/global_route
+	$(call run_stage,global_route)
+
+$(STAMPS)/detail_route: $(CTS)/5_1_grt.odb FORCE
+	$(call fingerprint,$< flow/detail_route.tcl flow/corners.tcl $(SDC_FUNC))
+
+$(CTS)/5_2_route.odb: $(STAMPS)/detail_route
+	$(call run_stage,detail_route)
 
 $(STAMPS)/finish: $(CTS)/5_2_route.odb FORCE
 	$(call fingerprint,$< flow/finish.tcl)
@@ -233,5 +246,5 @@ own-checks: $(CTS)/6_final.gds views
 
 # Rebuild everything to GDS and run the whole sign-off and the own checks
 signoff: $(CTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 	$(MAKE) own-checks

@@ -1,11 +1,16 @@
-include = "signoff/ostuni_lr.limits.toml"
+include = ["signoff/ostuni_lr.limits.toml", "signoff/ostuni_lr.power.toml"]
 design = "design.json"
 
 # Flow products: the synthesized netlist (a copy of ORFS 1_2_yosys.v), and the final database and stream of the finishing stage
+# A trial run in another folder names it with -D synth_dir=... -D back_end=...
+[vars]
+synth_dir = "build/flow"
+back_end = "build/cts"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/cts/6_final.odb"
-gds = "build/cts/6_final.gds"
+synth = "$synth_dir/1_synth.v"
+odb = "$back_end/6_final.odb"
+gds = "$back_end/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
