@@ -244,7 +244,8 @@ Clock tree
 ----------
 
 The clock enters at the south-west corner. A trunk of large buffers runs to the die centre on M5 and M6
-with a double-width rule, and a two-level H-tree feeds four quadrant taps, below which the tree builder
+at double spacing (the plan's double width is not a legal width in the kit's width tables for M5 and
+M6, whose next widths are five times the plain one), and a two-level H-tree feeds four quadrant taps, below which the tree builder
 makes the leaves. The west and east port registers hang on one symmetric branch taken from the centre at
 the level of the quadrant taps, so their arrivals match each other and the mean arrival of all
 registers. SRAM clock pins are taken off before the tree is built and joined to the register tree after.
@@ -258,4 +259,8 @@ Signals use M1 to M6. M7 carries no signal and no strap, so the chip can route o
 has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps on top; M6 joins M9 through via stacks whose
 only M7 and M8 metal is their landing pads. M5 straps cross the macros' M4 supply pins. The macros are
 taken at 3 mW for each single-port and 2 mW for each two-port macro, and the static drop is held to 2% on
-each rail at the typical corner, fed at the M9 straps.
+each rail at the typical corner. The drop analysis feeds each rail at one point per bump of an assumed
+chip bump grid, 50 um apart in both directions with the VSS grid offset by half a pitch, each point on
+the nearest M9 strap of its rail (``signoff/ostuni_lr.power.toml``, written by
+``scripts/power_sources.tcl`` from the grid). The bump pitch is this project's assumption; the
+requirements do not give the chip's bumps.

@@ -19,8 +19,10 @@ if {![grt::have_routes]} {
 }
 
 # Route in detail
+# The router stops after 30 passes, so that a run that is not converging ends with its markers written
+# out for reading, instead of running its default 64 passes.
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $back_end/route_maze.log \
-  -verbose 1
+  -droute_end_iter 30 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "detailed route violations: $violations"
 check_antennas -report_file $reports/route_antennas.rpt
@@ -71,7 +73,7 @@ if {$hold_slack < 0} {
   puts "[dict size $touched] nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $back_end/route_maze.log \
-    -verbose 1
+    -droute_end_iter 30 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   puts "detailed route violations after hold repair: $violations"
   write_db $back_end/5_2_route.odb

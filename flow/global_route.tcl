@@ -19,13 +19,17 @@ file mkdir $reports
 # like any signal.
 set_routing_layers -signal M2-M6 -clock M5-M6
 
-# Give the hand-built trunk double width and spacing
+# Give the hand-built trunk double spacing
+# The kit's width tables allow no double width on M5 or M6 (M5 takes 0.024 um, then 0.12 um; M6 0.032
+# um, then 0.16 um): a first detailed route with double width was left with 215 Rect Only markers on
+# M5 after 11 passes, falling by about ten a pass (r07). The trunk keeps the plain width at double
+# spacing.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {M5 M6} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2 * [ord::dbu_to_microns [$layer getWidth]]}]
+  lappend widths $name [ord::dbu_to_microns [$layer getWidth]]
   lappend spacings $name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -36,7 +40,7 @@ foreach net [$block getNets] {
     incr trunk_nets
   }
 }
-puts "double width and spacing on $trunk_nets trunk nets"
+puts "double spacing on $trunk_nets trunk nets"
 
 # Leave room in the macro channels
 # The stripe macros face each other across the channels with a few hundred M4 pins on each side. Half
