@@ -190,11 +190,12 @@ ci: test-model test-units signoff-function flow-ci early check-floorplan check-p
 CTS := build/cts
 VIEWS := build/handoff/views
 
-.PHONY: cts global_route route finish views signoff own-checks
+.PHONY: cts global_route route eco finish views signoff own-checks
 
 cts: $(CTS)/4_cts.odb
 global_route: $(CTS)/5_1_grt.odb
 route: $(CTS)/5_2_route.odb
+eco: $(CTS)/5_3_eco.odb
 finish: $(CTS)/6_final.gds
 
 $(STAMPS)/cts: $(FLOW)/3_2_place.odb FORCE
@@ -216,7 +217,13 @@ $(STAMPS)/detail_route: $(CTS)/5_1_grt.odb FORCE
 $(CTS)/5_2_route.odb: $(STAMPS)/detail_route
 	$(call run_stage,detail_route)
 
-$(STAMPS)/finish: $(CTS)/5_2_route.odb FORCE
+$(STAMPS)/eco: $(CTS)/5_2_route.odb FORCE
+	$(call fingerprint,$< flow/eco.tcl flow/corners.tcl $(SDC_FUNC))
+
+$(CTS)/5_3_eco.odb: $(STAMPS)/eco
+	$(call run_stage,eco)
+
+$(STAMPS)/finish: $(CTS)/5_3_eco.odb FORCE
 	$(call fingerprint,$< flow/finish.tcl)
 
 $(CTS)/6_final.gds: $(STAMPS)/finish

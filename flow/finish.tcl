@@ -3,9 +3,9 @@ source build/flow/platform.tcl
 source flow/corners.tcl
 set back_end [expr {[info exists ::env(BACK_END)] ? $::env(BACK_END) : "build/cts"}]
 
-# Read the routed design
+# Read the routed and repaired design
 read_corners {ss}
-read_db $back_end/5_2_route.odb
+read_db $back_end/5_3_eco.odb
 set block [ord::get_db_block]
 
 # Fill the rows
@@ -36,7 +36,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $back_end/6_final.spef
 if {![file exists $back_end/6_final.spef]} {
-  error "no parasitics extracted from $back_end/5_2_route.odb"
+  error "no parasitics extracted from $back_end/5_3_eco.odb"
 }
 
 # Write the technology file for the stream

@@ -1,0 +1,114 @@
+# Timing ECO on the routed database
+# Reads the routed design with its extracted wires at both corners and, where setup at SS or hold at FF
+# misses, repairs it in place: cells already in the design are locked, so that only new and resized
+# cells move; the wires of every net on a new, resized or moved cell are taken out; and the router
+# builds those nets again from incremental global routes. A design that meets both is passed on as it
+# is. The result is 5_3_eco.odb with its extraction.
+source build/flow/platform.tcl
+source flow/corners.tcl
+set back_end [expr {[info exists ::env(BACK_END)] ? $::env(BACK_END) : "build/cts"}]
+
+read_corners {ss ff}
+read_db $back_end/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $back_end/reports
+file mkdir $reports
+
+# Extract and time the routed design
+# Both corners read the one extraction, since the kit has a single set of wire rules. The database is
+# written before extraction, which drops the router's patches.
+proc extract_routes {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+read_spef -corner ss $back_end/5_2_route.spef
+read_spef -corner ff $back_end/5_2_route.spef
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $reports/eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $reports/eco_before_hold.rpt
+
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "no repair needed"
+  write_db $back_end/5_3_eco.odb
+  file copy -force $back_end/5_2_route.spef $back_end/5_3_eco.spef
+} else {
+  # Note every cell's place and master
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Repair setup at SS, then hold at FF, on the extracted wires
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+  repair_timing -hold -hold_margin 10
+
+  # Legalize with the unchanged cells locked, so that only new and resized cells move
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Take out the wires of every net on a changed cell
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] == [list [$inst getLocation] \
+        [[$inst getMaster] getName]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$changed new, resized or moved cells, [dict size $touched] nets to route again"
+
+  # Route the changed nets
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $back_end/eco_maze.log \
+    -droute_end_iter 30 -verbose 1
+  puts "detailed route violations after the repair: [drt::detailed_route_num_drvs]"
+  write_db $back_end/5_3_eco.odb
+  extract_routes $back_end/5_3_eco.spef
+}
+
+# Report the repaired design
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+report_design_area
