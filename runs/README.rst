@@ -63,3 +63,21 @@ something follows the table.
      - not run
      - about 17,960
      - ``r05_clock_tree.rst``
+   * - r06
+     - global route (r05 tree)
+     - -106.7
+     - -208.5
+     - +15.0
+     - 0 (after 23 extra passes)
+     - not run
+     - about 18,000
+     - ``r06_global_route.rst``
+   * - r07
+     - GDS (extracted, SS and FF)
+     - +12.7
+     - 0
+     - +3.5
+     - 0
+     - 0 router markers
+     - 17,981 (27,531 with macros)
+     - ``r07_routed.rst``

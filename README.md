@@ -7,47 +7,51 @@ in a decode engine: each takes its band's CDEF output on a north stream and writ
 its own slot of a 288-bit write-back bus that passes through it from west to east. The block is one flat
 macro, `ostuni_lr`, on ASAP7 at 1.0 GHz, with two filter lanes and ten SRAM macros.
 
-![Placed layout, run r04](runs/place.png)
+![Routed layout, run r07](runs/route.png)
 
-The picture is the placed design of run r04: the six stripe-store macros in three mirrored pairs along
-the north edge, the four window macros in two stacks at the west and east edges, and the bus port
-registers in columns beside their pins near the south edge.
+The picture is the routed design of run r07 (M3 green, M4 orange, M5 red, M6 purple; M8 and M9 power
+straps faint): the six stripe-store macros in three mirrored pairs along the north edge, the four
+window macros at the west and east edges, and the logic between them. `runs/place.png` is the placed
+design of r04.
 
 ## Status
 
-**Not signed off.** The design is placed on its floorplan and its clock tree is built; routing, GDS and
-the complete sign-off run have not finished yet. Figures below come from the runs named in the table, on
-commit `db02a8a` (placement) and `d2e1038` (bench); see `runs/README.rst`.
+**Not signed off.** The design is routed to GDS with no router marker and meets setup at SS and hold at
+FF in the flow's own timing on extracted wires. The complete `signoff run` was started on that GDS
+when this session's time ran out, and its verdict is not recorded here. Figures come from run r07 on
+commit `645f78b` (RTL) with the flow scripts of commit `4874aa9` and the ECO stage after it; see
+`runs/README.rst`.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
 | Bit-exact filtering | AV1 section 7.17 | 12 of 12 bench runs match the model beat for beat | bench | met on RTL |
 | Throughput | at least 800 per mille per lane | 829 per mille (`FIGURE lane_rate_permille`) | bench workload | met on RTL |
-| Setup at SS, 1.0 GHz | WNS at least 0 | +33.4 ps after placement, -103.8 ps after the clock tree (placement parasitics) | r04, r05 | open |
-| Hold at FF | WNS at least 0 | not measured on a routed design | | open |
-| Clock insertion at SS | at most 350 ps | 314.9 to 363.7 ps over the registers | r05 | open |
-| Clock skew at SS | at most 80 ps | 48.8 ps | r05 | met before routing |
-| West against east port registers | within 25 ps | 340.1 against 339.6 ps mean | r05 | met before routing |
-| SLVT share | at most 35% of cells | 9.1% | r04 | met |
-| Size | about 50,000 cells (estimate) | 131,107 synthesized cells (ceiling 150,000) | r03 | corrected in the specification |
-| Utilization at floorplan | 54% | 53.7% | r04 | met |
-| Routing layers | signals on M1 to M6 | flow set to M2 to M6 | r04 | met by setting |
-| Static IR drop | at most 2% per rail | not measured | | open |
-| DRC, LVS | no class beyond a stock block's | not run | | open |
-| Mutants | 85% and 70% caught | 29 of 30, 19 of 20 | sign-off function | met |
-| Coverage | 90% lines and branches | passes | sign-off function | met |
+| Setup at SS, 1.0 GHz | WNS at least 0 | +12.7 ps, flow timing on the extracted routed design, 5% derates | r07 | met in the flow; sign-off not read |
+| Hold at FF | WNS at least 0 | +3.5 ps, same | r07 | met in the flow; sign-off not read |
+| Clock insertion at SS | at most 350 ps | 312.0 to 363.0 ps (tree stage, placement parasitics); 303.9 ps mean at global route | r07 | open: final-layout clock report not run |
+| Clock skew at SS | at most 80 ps | 51.0 ps (tree stage estimate) | r07 | not measured on the final layout |
+| West against east port registers | within 25 ps | 337.9 against 339.7 ps mean (tree stage estimate) | r07 | not measured on the final layout |
+| Routing | no marker, signals on M1 to M6 | 0 markers after 5 passes; signals on M2 to M6 | r07 | met in the flow |
+| SLVT share | at most 35% of cells | 9.1% | r04 | not measured on r07 |
+| Size | about 50,000 cells (estimate) | 131,048 synthesized cells (ceiling 150,000); sign-off size passes | r07 | corrected in the specification |
+| Utilization | 54% at floorplan | 56.1% after placement, 58% after routing | r07 | met at floorplan |
+| Static IR drop | at most 2% per rail | feed points written (`signoff/ostuni_lr.power.toml`); not read | | open |
+| DRC, LVS | no class beyond a stock block's | not read | | open |
+| Mutants | 85% and 70% caught | pass on commit 645f78b | sign-off function | met |
+| Coverage | 90% lines and branches | passes on commit 645f78b | sign-off function | met |
 
 ## Closed and open
 
 Closed: the specification and interface documents, the review table, the reference model and its cases,
 the full-size RTL, the self-checking bench with the workload figure, mutants and coverage in CI, the
-constraints by mode (early constraint checks pass in both modes), the flow through placement with
-functional timing met at SS, scan insertion (16 chains of 932 to 933 flops), and the CI floorplan and
-scan check.
+constraints by mode, scan insertion (16 chains), the clock tree as planned, global and detailed
+routing with no overflow and no marker, the timing ECO stage (nothing to repair on r07), fill and GDS.
 
-Open: timing after the clock tree (-103.8 ps), the insertion delay over its cap, routing, fill and GDS,
-the complete sign-off run in both modes, static IR drop, hold at FF, the hand-off views and the
-abutment check on the final database, and RTL freeze, which is not declared yet.
+Open: the complete sign-off run in both modes and its record in `runs/signoff.csv`; the project's own
+checks on the final database (clock report at SS, TT and FF, which decides the insertion cap; scan shift
+simulation on the final netlist; SLVT share; hand-off views, view check and abutment check); static IR
+drop; DRC and LVS; and RTL freeze, which is not declared, because the runs that would show whether the
+RTL needs another change have not been read.
 
 ## Documents
 
