@@ -212,13 +212,13 @@ $(CTS)/5_1_grt.odb: $(STAMPS)/global_route
 	$(call run_stage,global_route)
 
 $(STAMPS)/detail_route: $(CTS)/5_1_grt.odb FORCE
-	$(call fingerprint,$< flow/detail_route.tcl flow/corners.tcl $(SDC_FUNC))
+	$(call fingerprint,$< flow/detail_route.tcl flow/routed.tcl flow/corners.tcl $(SDC_FUNC))
 
 $(CTS)/5_2_route.odb: $(STAMPS)/detail_route
 	$(call run_stage,detail_route)
 
 $(STAMPS)/eco: $(CTS)/5_2_route.odb FORCE
-	$(call fingerprint,$< flow/eco.tcl flow/corners.tcl $(SDC_FUNC))
+	$(call fingerprint,$< flow/eco.tcl flow/routed.tcl flow/corners.tcl $(SDC_FUNC))
 
 $(CTS)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run_stage,eco)

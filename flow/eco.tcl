@@ -6,29 +6,15 @@
 # is. The result is 5_3_eco.odb with its extraction.
 source build/flow/platform.tcl
 source flow/corners.tcl
+source flow/routed.tcl
 set back_end [expr {[info exists ::env(BACK_END)] ? $::env(BACK_END) : "build/cts"}]
 
-read_corners {ss ff}
-read_db $back_end/5_2_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-source $::env(SET_RC_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
+read_routing_design $back_end/5_2_route.odb
 set block [ord::get_db_block]
 set reports $back_end/reports
 file mkdir $reports
 
-# Extract and time the routed design
-# Both corners read the one extraction, since the kit has a single set of wire rules. The database is
-# written before extraction, which drops the router's patches.
-proc extract_routes {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
-}
+# Time the routed design on its extraction
 read_spef -corner ss $back_end/5_2_route.spef
 read_spef -corner ff $back_end/5_2_route.spef
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -53,7 +39,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   # Repair setup at SS, then hold at FF, on the extracted wires
   global_route -start_incremental
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 15
 
   # Legalize with the unchanged cells locked, so that only new and resized cells move
   foreach inst [$block getInsts] {
@@ -102,13 +88,4 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 }
 
 # Report the repaired design
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
-  -digits 1 > $reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
-  -digits 1 > $reports/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
-report_design_area
+report_routed $reports eco
