@@ -78,6 +78,6 @@ something follows the table.
      - 0
      - +3.5
      - 0
-     - 0 router markers
-     - 17,981 (27,531 with macros)
+     - 0 router markers; sign-off drc M7.W.2 (185)
+     - 17,821 (sign-off cell area)
      - ``r07_routed.rst``

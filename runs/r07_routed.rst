@@ -21,6 +21,21 @@ The worst setup paths at global routing were ports into the input buffer
 (``cdef_data[7]`` to ``u_feed.u_input.band_end[29]``, -10.9 ps), whose input stems carry three hold
 buffers each; the extraction recovered them. Design area after routing 27,531 um2 (58%).
 
-Clock figures above are the tree stage's placement estimates. The project's clock report on the final
-layout at SS, TT and FF, the hand-off views, the scan shift simulation on the final netlist and the
-complete sign-off run had not finished when this record was written; see the README's status.
+Clock figures above are the tree stage's placement estimates.
+
+The complete sign-off run on this GDS (``signoff run signoff/ostuni_lr.toml --record``, 45 minutes on 8
+cores) ended SIGNOFF FAIL with 24 checks passed. Its misses:
+
+::
+
+   rtl       registers: 457 of 15041 registers' next states differ from the RTL
+             macros: 6 of 1418 macro inputs differ (ce_in of the six stripe macros)
+   ir        drop/VDD 5.309 % (37.2 mV), drop/VSS 7.532 % (52.7 mV), at the edge window macros
+   drc       rule/M7.W.2: 185 markers of M7 wider than 640 nm in 98 of 486 windows
+   clocks    port_skew/func/SS 53.97 ps (50); slew/func/TT and slew/shift/TT 71.9 ps (60), 18 pins
+   figures   setup_slack_ns 0.011502, hold_slack_ns 0.003482, clock_latency_ns 0.2735,
+             clock_skew_ns 0.0811, power_mw 108.9
+
+gatesim, equiv and lvs pass on the same netlist and GDS. The M7 markers are the landing pads of the
+grid's M6-to-M9 via stacks. The project's clock report, the hand-off views and the scan shift
+simulation on the final netlist were not run.

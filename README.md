@@ -16,42 +16,47 @@ design of r04.
 
 ## Status
 
-**Not signed off.** The design is routed to GDS with no router marker and meets setup at SS and hold at
-FF in the flow's own timing on extracted wires. The complete `signoff run` was started on that GDS
-when this session's time ran out, and its verdict is not recorded here. Figures come from run r07 on
-commit `645f78b` (RTL) with the flow scripts of commit `4874aa9` and the ECO stage after it; see
-`runs/README.rst`.
+**Not signed off: SIGNOFF FAIL.** The complete `signoff run signoff/ostuni_lr.toml` ran on the r07 GDS
+(both modes, `func` and `shift`): 24 checks pass, and rtl, ir, drc and clocks fail. Every miss stands
+in `signoff/pending` with its figure, and the run's figures are in `runs/signoff.csv`. Figures come from
+run r07 on commit `645f78b` (RTL) with the flow scripts of commit `4874aa9` and the ECO stage of
+`0705e07`; see `runs/README.rst` and `runs/r07_routed.rst`.
 
-| Target | Requirement | Measured | Run | Status |
-|---|---|---|---|---|
-| Bit-exact filtering | AV1 section 7.17 | 12 of 12 bench runs match the model beat for beat | bench | met on RTL |
-| Throughput | at least 800 per mille per lane | 829 per mille (`FIGURE lane_rate_permille`) | bench workload | met on RTL |
-| Setup at SS, 1.0 GHz | WNS at least 0 | +12.7 ps, flow timing on the extracted routed design, 5% derates | r07 | met in the flow; sign-off not read |
-| Hold at FF | WNS at least 0 | +3.5 ps, same | r07 | met in the flow; sign-off not read |
-| Clock insertion at SS | at most 350 ps | 312.0 to 363.0 ps (tree stage, placement parasitics); 303.9 ps mean at global route | r07 | open: final-layout clock report not run |
-| Clock skew at SS | at most 80 ps | 51.0 ps (tree stage estimate) | r07 | not measured on the final layout |
-| West against east port registers | within 25 ps | 337.9 against 339.7 ps mean (tree stage estimate) | r07 | not measured on the final layout |
-| Routing | no marker, signals on M1 to M6 | 0 markers after 5 passes; signals on M2 to M6 | r07 | met in the flow |
-| SLVT share | at most 35% of cells | 9.1% | r04 | not measured on r07 |
-| Size | about 50,000 cells (estimate) | 131,048 synthesized cells (ceiling 150,000); sign-off size passes | r07 | corrected in the specification |
-| Utilization | 54% at floorplan | 56.1% after placement, 58% after routing | r07 | met at floorplan |
-| Static IR drop | at most 2% per rail | feed points written (`signoff/ostuni_lr.power.toml`); not read | | open |
-| DRC, LVS | no class beyond a stock block's | not read | | open |
-| Mutants | 85% and 70% caught | pass on commit 645f78b | sign-off function | met |
-| Coverage | 90% lines and branches | passes on commit 645f78b | sign-off function | met |
+| Target | Requirement | Measured (sign-off, r07) | Status |
+|---|---|---|---|
+| Bit-exact filtering | AV1 section 7.17 | bench passes on RTL, synthesized and final netlists (bench, gatesim) | met |
+| Throughput | at least 800 per mille per lane | 829 per mille | met |
+| Setup at SS, 1.0 GHz | slack at least 0 | +11.5 ps, extracted, 5% derates, both modes (slack) | met |
+| Hold at FF | slack at least 0 | +3.5 ps (slack) | met |
+| Clock insertion at SS | at most 350 ps | mean arrival 273.5 ps; the maximum is not measured on the final layout | open |
+| Clock skew at SS | at most 80 ps | 81.1 ps (`clock_skew_ns`) | missed |
+| Port registers against the mean | sign-off limit 50 ps | 54.0 ps at a cdef port register, 4 of 760 over | missed |
+| Clock slew at TT | sign-off limit 60 ps | 71.9 ps, 18 of 14,937 clock pins over | missed |
+| West against east port registers | within 25 ps | not read on the final layout | open |
+| Equivalence, final against synthesized netlist | proved | passes (equiv) | met |
+| Final netlist against RTL | proved or matched | 457 registers and 6 macro inputs differ (rtl); cause not found | missed |
+| Routing | no marker, signals on M1 to M6 | passes (routing); signals on M2 to M6 | met |
+| DRC | no class beyond a stock block's | M7.W.2, 185 markers in 98 of 486 windows (grid via-stack pads) | missed |
+| LVS | clean | passes | met |
+| Static IR drop | at most 2% per rail | VDD 5.31%, VSS 7.53%, at the edge window macros, fed at a 50 um bump grid | missed |
+| Power | reported | 108.9 mW on the workload | figure |
+| SLVT share | at most 35% of cells | 9.1% (r04); not measured on r07 | open |
+| Size | about 50,000 cells (estimate) | 131,038 synthesized cells, under the 1.5x ceiling (size) | corrected in the specification |
+| Mutants, coverage | 85% and 70%; 90% | pass | met |
 
 ## Closed and open
 
 Closed: the specification and interface documents, the review table, the reference model and its cases,
 the full-size RTL, the self-checking bench with the workload figure, mutants and coverage in CI, the
 constraints by mode, scan insertion (16 chains), the clock tree as planned, global and detailed
-routing with no overflow and no marker, the timing ECO stage (nothing to repair on r07), fill and GDS.
+routing with no overflow and no marker, the timing ECO stage (nothing to repair on r07), fill, GDS, and
+the first complete sign-off run with its misses listed.
 
-Open: the complete sign-off run in both modes and its record in `runs/signoff.csv`; the project's own
-checks on the final database (clock report at SS, TT and FF, which decides the insertion cap; scan shift
-simulation on the final netlist; SLVT share; hand-off views, view check and abutment check); static IR
-drop; DRC and LVS; and RTL freeze, which is not declared, because the runs that would show whether the
-RTL needs another change have not been read.
+Open: the sign-off misses above (M7 width at the grid's via stacks, IR drop at the edge macros, clock
+skew, port skew and clock slew, and the RTL-against-netlist mismatch); the project's own checks on the
+final database (clock report at SS, TT and FF, scan shift simulation on the final netlist, SLVT share,
+hand-off views, view check and abutment check); and RTL freeze, which is not declared while the rtl
+check's mismatch is unexplained.
 
 ## Documents
 
