@@ -291,6 +291,22 @@ proc refine_leaves {root_net} {
       move_sinks $group $net
       lappend leaves $net
     }
+
+    # Split the leaves that the moves have overloaded
+    # A leaf buffer with more than 36 registers gave clock-pin slews up to 72 ps at TT once routed
+    # (r07), against 60. The western half of its registers moves to a twin on the same parent.
+    foreach net $leaves {
+      set sinks [register_sinks $net]
+      if {[llength $sinks] <= 36} continue
+      set sorted [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [iterm_location $iterm] 0]}]]
+      set half [lmap pair [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]] {lindex $pair 0}]
+      set driver [[$net getFirstOutput] getInst]
+      set parent [[$driver findITerm A] getNet]
+      set name clock_split_[llength $leaves]_[$root_net getId]
+      set twin [clock_buffer $name $parent [mean_x $half] [mean_y $half] [[$driver getMaster] getName]]
+      move_sinks $half $twin
+      lappend leaves $twin
+    }
   }
   return [list [llength $leaves] $leaf_depth $moved]
 }
@@ -414,4 +430,53 @@ proc report_branches {branches memory_pins} {
   }
   puts [arrival_summary registers $all]
   puts [arrival_summary memories [lmap iterm $memory_pins {clock_arrival $iterm}]]
+}
+
+# Give the mean late arrival over every register of the clock in ps
+proc register_mean_arrival {clock_net} {
+  set times [lmap iterm [lindex [clock_subtree $clock_net] 1] {clock_arrival $iterm}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Trim the delay buffers ahead of the port taps on the global routes
+# Each round removes the delay buffer right ahead of a tap whose registers are late by more than
+# 16 ps against the mean of all registers, or adds one ahead of a tap that is early by more than 12
+# ps, and routes the changed nets again.
+proc trim_port_delays {clock_net taps rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    sta::worst_slack_cmd max
+    set target [register_mean_arrival $clock_net]
+    set changed 0
+    global_route -start_incremental
+    foreach name $taps {
+      set tap [$block findInst $name]
+      set input [clock_input $tap]
+      set offset [expr {[lindex [mean_arrival [driven_net $tap]] 0] - $target}]
+      set driver [[$input getNet] getFirstOutput]
+      puts [format "port tap %s: %+.1f ps against the mean" $name $offset]
+      if {$offset > 16.0 && [string match clock_delay_* [[$driver getInst] getName]]} {
+        set delay [$driver getInst]
+        set delay_net [$input getNet]
+        set parent [[$delay findITerm A] getNet]
+        $input disconnect
+        $input connect $parent
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        incr changed
+      } elseif {$offset < -12.0} {
+        lassign [iterm_location $input] x y
+        set delay_net [clock_buffer clock_delay_route_${round}_[$input getId] [$input getNet] $x $y \
+          BUFx4_ASAP7_75t_SL]
+        $input disconnect
+        $input connect $delay_net
+        incr changed
+      }
+    }
+    detailed_placement
+    global_route -end_incremental
+    puts [format "port trim round %d: mean %.1f ps, %d taps changed" $round $target $changed]
+    if {!$changed} break
+  }
 }

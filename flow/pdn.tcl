@@ -16,14 +16,16 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Standard-cell grid
 # M5 and M6 straps sit as in the platform's grid. M8 straps fall in the gaps between the M6 pairs, so
-# that the M6 to M9 via stacks never land on an M8 strap of the other supply.
+# that the M6 to M9 via stacks never land on an M8 strap of the other supply, and a wider M8 strap no
+# longer leaves room for the stacks' M8 pads. The M9 straps are narrow and close, because a stack's M7
+# landing pad is as wide as its M9 strap and M7 may be at most 0.64 um wide.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 9.8 -pitch 21.6 -offset 2.9
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.4 -spacing 4.0 -pitch 10.8 -offset 2.849
+add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 2.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
