@@ -11,7 +11,7 @@ module lr_blend (
     input  logic [7:0]  weight1,       // signed
     input  logic        use_pass0,     // r0 != 0
     input  logic        use_pass1,     // r1 != 0
-    input  logic        bit10,
+    input  logic        bit10,         // two cycles after the other inputs
     output logic [9:0]  restored
 );
 
@@ -24,28 +24,32 @@ module lr_blend (
     logic [15:0]        term0;
     logic [15:0]        term1;
     logic signed [16:0] difference0_s1;
+    logic signed [16:0] difference1;
+    logic [16:1]        difference1_upper_s1;
     logic signed [16:0] difference1_s1;
     logic [15:0]        term1_s1;
     logic [15:0]        weights_s1;
     logic [9:0]         sample_s1;
     logic [9:0]         wiener_s1;
     logic [1:0]         filter_type_s1;
-    logic               bit10_s1;
 
     assign scaled_sample = {2'b00, sample, 4'b0000};
     assign term0 = use_pass0 ? filtered0 : scaled_sample;
     assign term1 = use_pass1 ? filtered1 : scaled_sample;
+    assign difference1 = {1'b0, scaled_sample} - {1'b0, term1};
 
     always_ff @(posedge clk) begin
         difference0_s1 <= {1'b0, term0} - {1'b0, term1};
-        difference1_s1 <= {1'b0, scaled_sample} - {1'b0, term1};
+        difference1_upper_s1 <= difference1[16:1];
         term1_s1 <= term1;
         weights_s1 <= {weight1, weight0};
         sample_s1 <= sample;
         wiener_s1 <= wiener;
         filter_type_s1 <= filter_type;
-        bit10_s1 <= bit10;
     end
+
+    // The scaled sample is even, so bit 0 of its difference is bit 0 of the pass 1 term and is not stored.
+    assign difference1_s1 = {difference1_upper_s1, term1_s1[0]};
 
     // Multiply by a signed 8-bit coefficient with radix-4 Booth digits
     // Each digit selects 0, x or 2x and may negate it, so four partial products replace eight.
@@ -76,7 +80,6 @@ module lr_blend (
     logic [9:0]         sample_s2;
     logic [9:0]         wiener_s2;
     logic [1:0]         filter_type_s2;
-    logic               bit10_s2;
 
     always_ff @(posedge clk) begin
         product0_s2 <= booth_multiply(weights_s1[7:0], difference0_s1);
@@ -85,7 +88,6 @@ module lr_blend (
         sample_s2 <= sample_s1;
         wiener_s2 <= wiener_s1;
         filter_type_s2 <= filter_type_s1;
-        bit10_s2 <= bit10_s1;
     end
 
     // Sum, round, clip and select the filter
@@ -98,7 +100,7 @@ module lr_blend (
     assign term1_signed = {1'b0, term1_s2};
     assign projection = (26'(term1_signed) <<< 7) + 26'(product0_s2) + 26'(product1_s2) + 26'sd1024;
     assign rounded = projection[25:11];
-    assign maximum = bit10_s2 ? 15'sd1023 : 15'sd255;
+    assign maximum = bit10 ? 15'sd1023 : 15'sd255;
 
     assign clipped = (rounded < 0) ? 10'd0 : (rounded > maximum) ? maximum[9:0] : rounded[9:0];
 

@@ -255,6 +255,7 @@ module lr_input (
   logic [1:0]       size_flag;
   logic [1:0]       band_flag;
   logic [1:0]       aligned_flag;
+  logic [1:0][7:0]  band_sum;
   logic [1:0][16:0] band_end;
   logic             size_bad;
   logic             band_bad;
@@ -294,8 +295,15 @@ module lr_input (
       entry_band_flag[k] <= band_check(entry[k], port_width);
       if (take && write_slot == 1'(k)) begin
         aligned_flag[k] <= cdef_data[5:0] == 6'd0;
-        band_end[k] <= {3'd0, 8'({1'b0, cdef_data[28:22]} + {3'd0, cdef_data[10:6]}), cdef_data[5:0]};
+        band_sum[k] <= 8'({1'b0, cdef_data[28:22]} + {3'd0, cdef_data[10:6]});
       end
+    end
+  end
+
+  // Take the low six bits of the band end from the buffered beat, where they are the low bits of BW
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      band_end[k] = {3'd0, band_sum[k], entry[k][5:0]};
     end
   end
 

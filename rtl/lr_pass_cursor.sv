@@ -58,9 +58,18 @@ module lr_pass_cursor (
   logic [3:0] segment;
   logic [2:0] settle;
   logic [6:0] luma_word;
+  logic [3:2] luma_rem_high;
   logic [3:0] luma_rem;
   logic [5:0] chroma_word;
+  logic [3:2] chroma_rem_high;
   logic [3:0] chroma_rem;
+  logic       rem_walked;
+
+  // Share bit 1 of the remainders and drop bit 0
+  // After reset both remainders are 0, and from the second segment on they cycle through 2, 6 and 10,
+  // so bit 0 is always zero and bit 1 is set in both once a segment step has been taken.
+  assign luma_rem = {luma_rem_high, rem_walked, 1'b0};
+  assign chroma_rem = {chroma_rem_high, rem_walked, 1'b0};
 
   // Step through stripes, segments and groups
   // The first word of segment j > 0 is walked as k = S*j + 6: luma k grows by 64 (5 words and 4),
@@ -72,9 +81,10 @@ module lr_pass_cursor (
       group <= 1'b0;
       settle <= 3'd0;
       luma_word <= 7'd0;
-      luma_rem <= 4'd0;
+      luma_rem_high <= 2'd0;
       chroma_word <= 6'd0;
-      chroma_rem <= 4'd0;
+      chroma_rem_high <= 2'd0;
+      rem_walked <= 1'b0;
     end else if (start) begin
       stripe <= 8'd0;
       segment <= 4'd0;
@@ -90,23 +100,24 @@ module lr_pass_cursor (
           segment <= segment + 4'd1;
           if (segment == 4'd0) begin
             luma_word <= 7'd5;
-            luma_rem <= 4'd10;
+            luma_rem_high <= 2'd2;
             chroma_word <= 6'd3;
-            chroma_rem <= 4'd2;
+            chroma_rem_high <= 2'd0;
+            rem_walked <= 1'b1;
           end else begin
             if (luma_rem >= 4'd8) begin
               luma_word <= luma_word + 7'd6;
-              luma_rem <= luma_rem - 4'd8;
+              luma_rem_high <= luma_rem_high - 2'd2;
             end else begin
               luma_word <= luma_word + 7'd5;
-              luma_rem <= luma_rem + 4'd4;
+              luma_rem_high <= luma_rem_high + 2'd1;
             end
             if (chroma_rem >= 4'd4) begin
               chroma_word <= chroma_word + 6'd3;
-              chroma_rem <= chroma_rem - 4'd4;
+              chroma_rem_high <= chroma_rem_high - 2'd1;
             end else begin
               chroma_word <= chroma_word + 6'd2;
-              chroma_rem <= chroma_rem + 4'd8;
+              chroma_rem_high <= chroma_rem_high + 2'd2;
             end
           end
         end else begin
@@ -157,7 +168,6 @@ module lr_pass_cursor (
   logic        group_2;
 
   always_ff @(posedge clk) begin
-    group_2 <= group_1;
     width_2 <= left_1 > (group_1 ? 12'd32 : 12'd64) ? (group_1 ? 7'd32 : 7'd64) : left_1[6:0];
     reach_2 <= {1'b0, room_1} + 15'd2;
     end_2 <= base_1 + (group_1 ? 14'd27 : 14'd55);
@@ -169,9 +179,17 @@ module lr_pass_cursor (
   assign stripe_end = end_2;
   assign first_row = first_2;
 
+  // A stripe ends 27 or 55 rows after a multiple of 32, so bit 3 of its end row is the group
+  assign group_2 = end_2[3];
+
   // Stage 3: last window column and row bounds
-  logic [6:0] column_3;
-  logic       group_3;
+  logic [6:0]  column_3;
+  logic        group_3;
+  logic [13:0] start_3;
+  logic [13:2] start_high_3;
+  logic        start_low_3;
+
+  assign start_3 = has_top ? first_2 - 14'd2 : 14'd0;
 
   always_ff @(posedge clk) begin
     group_3 <= group_2;
@@ -180,11 +198,15 @@ module lr_pass_cursor (
     last_row <= end_2 + 14'd2 < {1'b0, bottom_1} ? end_2 + 14'd2 : {1'b0, bottom_1};
     has_below <= {1'b0, bottom_1} > end_2;
     saved_end <= end_2 + (group_2 ? 14'd4 : 14'd8) < {1'b0, bottom_1} ? end_2 + (group_2 ? 14'd4 : 14'd8) : {1'b0, bottom_1};
-    start_row <= has_top ? first_2 - 14'd2 : 14'd0;
+    start_high_3 <= start_3[13:2];
+    start_low_3 <= start_3[0];
     emit_row <= first_2 + 14'd3;
   end
 
   assign last_column = column_3;
+
+  // Bit 1 of the start row is the registered top-row flag, which bit 4 of the first row already holds
+  assign start_row = {start_high_3, first_2[4], start_low_3};
 
   // Stage 4: delivered columns and beats of the body
   logic [6:0] first_column_4;

@@ -430,6 +430,8 @@ module lr_row_feed (
   logic [59:0] edge_cb;
   logic [59:0] edge_cr;
   logic [59:0] even_row;
+  logic [10:0] edge_word;
+  logic [9:0]  edge_offset;
   logic        edge_beat;
   logic        edge_write;
   logic        edge_chroma;
@@ -438,9 +440,14 @@ module lr_row_feed (
   assign edge_beat = body_fire && save_edge && beat >= (group ? 6'd26 : 6'd29);
   assign edge_write = edge_beat && last_beat && (group || row_index[0] || final_row);
 
+  // Interleave the newest three beats of both shift registers into the luma edge columns
+  // A luma beat carries its low column in the Cb register and its high column in the Cr register.
+  assign edge_luma = {edge_cr[59:50], edge_cb[59:50], edge_cr[49:40], edge_cb[49:40], edge_cr[39:30], edge_cb[39:30]};
+
+  assign edge_word = group ? 11'd1422 + {4'd0, row_index} : 11'd1388 + {5'd0, row_index[6:1]};
+
   always_ff @(posedge clk) begin
     if (edge_beat) begin
-      edge_luma <= {out_high, out_low, edge_luma[59:20]};
       edge_cb <= {out_low, edge_cb[59:10]};
       edge_cr <= {out_high, edge_cr[59:10]};
     end
@@ -448,11 +455,14 @@ module lr_row_feed (
       even_row <= {out_high, out_low, edge_luma[59:20]};
     end
     if (edge_write) begin
-      edge_address <= group ? 11'd1422 + {4'd0, row_index} : 11'd1388 + {5'd0, row_index[6:1]};
+      edge_offset <= edge_word[9:0];
       edge_chroma <= group;
       edge_pair <= row_index[0];
     end
   end
+
+  // Edge words lie between 1388 and 1549, so bit 10 of the address is always one and is not stored.
+  assign edge_address = {1'b1, edge_offset};
 
   always_comb begin
     if (edge_chroma) begin

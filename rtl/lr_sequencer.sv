@@ -103,11 +103,13 @@ module lr_sequencer (
   logic [10:0] luma_width;
   logic [9:0]  chroma_width;
   logic [12:0] luma_origin;
+  logic        luma_origin_low;
   logic [11:0] chroma_origin;
   logic [13:0] luma_room;
   logic [12:0] chroma_room;
   logic [12:0] chroma_columns;
   logic [12:0] luma_bottom;
+  logic        luma_bottom_low;
   logic [12:0] chroma_bottom;
   logic [1:0]  frame_setup;
   logic        cursor_start;
@@ -119,15 +121,19 @@ module lr_sequencer (
     origin_zero <= frame_x0 == 13'd0;
     luma_width <= frame_bw;
     chroma_width <= 10'((frame_bw + 11'd1) >> 1);
-    luma_origin <= frame_x0;
+    luma_origin_low <= frame_x0[0];
     chroma_origin <= frame_x0[12:1];
     luma_room <= frame_width - {1'b0, frame_x0};
     chroma_columns <= 13'((frame_width + 14'd1) >> 1);
-    luma_bottom <= 13'(frame_height - 14'd1);
+    luma_bottom_low <= !frame_height[0];
     chroma_bottom <= 13'((frame_height - 14'd1) >> 1);
     chroma_room <= chroma_columns - {1'b0, chroma_origin};
     last_stripe <= extra_stripe ? stream_stripes : stream_stripes - 8'd1;
   end
+
+  // Form the luma origin and bottom row from their chroma halves
+  assign luma_origin = {chroma_origin, luma_origin_low};
+  assign luma_bottom = {chroma_bottom[11:0], luma_bottom_low};
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -574,16 +580,18 @@ module lr_sequencer (
       pass_vtap_0 <= unit_first_a;
       pass_htap_0 <= unit_second_a;
       pass_sgr_set_0 <= unit_set_a;
-      pass_w0_0 <= unit_first_a[7:0];
-      pass_w1_0 <= unit_first_a[15:8];
       pass_filter_1 <= w_group ? unit_filter_b : unit_filter_a;
       pass_vtap_1 <= w_group ? unit_first_b : unit_first_a;
       pass_htap_1 <= w_group ? unit_second_b : unit_second_a;
       pass_sgr_set_1 <= w_group ? unit_set_b : unit_set_a;
-      pass_w0_1 <= w_group ? unit_first_b[7:0] : unit_first_a[7:0];
-      pass_w1_1 <= w_group ? unit_first_b[15:8] : unit_first_a[15:8];
     end
   end
+
+  // Take the weights from the vertical taps, which hold the same first coefficient word
+  assign pass_w0_0 = pass_vtap_0[7:0];
+  assign pass_w1_0 = pass_vtap_0[15:8];
+  assign pass_w0_1 = pass_vtap_1[7:0];
+  assign pass_w1_1 = pass_vtap_1[15:8];
 
   // Row commands
   always_ff @(posedge clk) begin

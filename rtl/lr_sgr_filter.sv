@@ -6,7 +6,7 @@ module lr_sgr_filter #(
     input  logic                  clk,
     input  logic [2:0][2:0][8:0]  gain_a,    // [row][column], rows y-1 .. y+1
     input  logic [2:0][2:0][17:0] gain_b,    // [row][column], rows y-1 .. y+1
-    input  logic [9:0]            sample,
+    input  logic [9:0]            sample,    // one cycle after the gains
     input  logic                  row_odd,   // plane row y is odd, pass 0 only
     output logic [15:0]           filtered
 );
@@ -15,11 +15,6 @@ module lr_sgr_filter #(
 
     logic [13:0] sum_a_s1;
     logic [22:0] sum_b_s2;
-    logic [9:0]  sample_s1;
-
-    always_ff @(posedge clk) begin
-        sample_s1 <= sample;
-    end
 
     if (PASS == 0) begin : g_pass0
 
@@ -78,8 +73,8 @@ module lr_sgr_filter #(
     logic [18:0] high_product_s2;
 
     always_ff @(posedge clk) begin
-        low_product_s2 <= 19'(sum_a_s1) * 19'(sample_s1[4:0]);
-        high_product_s2 <= 19'(sum_a_s1) * 19'(sample_s1[9:5]);
+        low_product_s2 <= 19'(sum_a_s1) * 19'(sample[4:0]);
+        high_product_s2 <= 19'(sum_a_s1) * 19'(sample[9:5]);
     end
 
     // Add and round

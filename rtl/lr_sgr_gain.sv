@@ -25,6 +25,11 @@ module lr_sgr_gain #(
     localparam int CSA_WIDTH = Z_WIDTH;
     localparam int CSA_ROWS = 12;
 
+    // The carry rows are zero below these bits, so the sum rows' bits there never carry into the
+    // rounded results and are not stored.
+    localparam int Z_LOW = (RADIUS == 2) ? 5 : 6;
+    localparam int OFFSET_LOW = (RADIUS == 2) ? 4 : 2;
+
     // Round the box sums to 8-bit precision
     // An 8-bit box keeps its sums below 2^ROUNDED_WIDTH and 2^D_WIDTH, so the upper bits are dropped.
     logic [ROUNDED_WIDTH-1:0] rounded_a_s1;
@@ -132,11 +137,15 @@ module lr_sgr_gain #(
         end
     end
 
-    logic [1:0][CSA_WIDTH-1:0] z_rows_s4;
-    logic [BOX_B_WIDTH-1:0]  box_b_s4;
+    logic [1:0][CSA_WIDTH-1:0]     z_rows;
+    logic [1:0][CSA_WIDTH-1:Z_LOW] z_rows_s4;
+    logic [BOX_B_WIDTH-1:0]        box_b_s4;
+
+    assign z_rows = carry_save(z_products, SCALE_WIDTH);
 
     always_ff @(posedge clk) begin
-        z_rows_s4 <= carry_save(z_products, SCALE_WIDTH);
+        z_rows_s4[1] <= z_rows[1][CSA_WIDTH-1:Z_LOW];
+        z_rows_s4[0] <= z_rows[0][CSA_WIDTH-1:Z_LOW];
         box_b_s4 <= box_b_s3;
     end
 
@@ -145,7 +154,7 @@ module lr_sgr_gain #(
     logic [7:0]             index_s5;
     logic [BOX_B_WIDTH-1:0] box_b_s5;
 
-    assign z_sum = Z_WIDTH'(z_rows_s4[1]) + Z_WIDTH'(z_rows_s4[0]) + Z_WIDTH'(1 << 19);
+    assign z_sum = {z_rows_s4[1], Z_LOW'(0)} + {z_rows_s4[0], Z_LOW'(0)} + Z_WIDTH'(1 << 19);
 
     always_ff @(posedge clk) begin
         index_s5 <= (z_sum[Z_WIDTH-1:28] != 0) ? 8'd255 : z_sum[27:20];
@@ -176,7 +185,8 @@ module lr_sgr_gain #(
     logic [7:0]                         inverse_a2;
     logic [BN_WIDTH-1:0]                carry_term;
     logic [CSA_ROWS-1:0][CSA_WIDTH-1:0] offset_products;
-    logic [1:0][CSA_WIDTH-1:0]          offset_rows_s7;
+    logic [1:0][CSA_WIDTH-1:0]          offset_rows;
+    logic [1:0][CSA_WIDTH-1:OFFSET_LOW] offset_rows_s7;
     logic [8:0]                         a2_s7;
 
     assign inverse_a2 = a2_s6[8] ? 8'd0 : ~a2_s6[7:0];
@@ -190,15 +200,18 @@ module lr_sgr_gain #(
         offset_products[8] = CSA_WIDTH'(carry_term);
     end
 
+    assign offset_rows = carry_save(offset_products, 9);
+
     always_ff @(posedge clk) begin
-        offset_rows_s7 <= carry_save(offset_products, 9);
+        offset_rows_s7[1] <= offset_rows[1][CSA_WIDTH-1:OFFSET_LOW];
+        offset_rows_s7[0] <= offset_rows[0][CSA_WIDTH-1:OFFSET_LOW];
         a2_s7 <= a2_s6;
     end
 
     // Round B
     logic [30:0] offset_sum;
 
-    assign offset_sum = 31'(offset_rows_s7[1]) + 31'(offset_rows_s7[0]) + 31'd2048;
+    assign offset_sum = 31'({offset_rows_s7[1], OFFSET_LOW'(0)}) + 31'({offset_rows_s7[0], OFFSET_LOW'(0)}) + 31'd2048;
 
     always_ff @(posedge clk) begin
         gain_a <= a2_s7;

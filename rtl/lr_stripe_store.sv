@@ -144,6 +144,8 @@ module lr_stripe_store (
   logic [10:0] read_address_a;
   logic [10:0] read_address_b;
   logic [10:0] edge_read_address;
+  logic [10:0] edge_read_word;
+  logic [9:0]  edge_read_offset;
   logic [10:0] line_base_a;
   logic [10:0] line_base_b;
   logic        read_request;
@@ -166,6 +168,10 @@ module lr_stripe_store (
     .line     (read_line),
     .base     (line_base_b)
   );
+
+  // Edge words lie between 1388 and 1549, so bit 10 of the edge address is always one and is not stored.
+  assign edge_read_word = read_group ? 11'd1422 + {4'd0, read_row_index} : 11'd1388 + {5'd0, read_row_index[6:1]};
+  assign edge_read_address = {1'b1, edge_read_offset};
 
   // A top row of a pass that follows its own segment and group waits for the saved rows
   assign released = !read_hold || stream_pass != read_pass - 2'd1;
@@ -232,7 +238,7 @@ module lr_stripe_store (
     if (read_state == READ_SETUP) begin
       read_address_a <= line_base_a + {4'd0, read_word};
       read_address_b <= line_base_b + {4'd0, read_word};
-      edge_read_address <= read_group ? 11'd1422 + {4'd0, read_row_index} : 11'd1388 + {5'd0, read_row_index[6:1]};
+      edge_read_offset <= edge_read_word[9:0];
     end
     if (read_state == READ_LINES && read_grant && (!read_group || read_cr)) begin
       read_address_a <= read_address_a + 11'd1;

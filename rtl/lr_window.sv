@@ -155,7 +155,7 @@ module lr_window (
     logic                  accept_set;
     logic                  issue_set;
     logic [1:0]            set_group;
-    logic [1:0][6:0]       set_nout;
+    logic [1:0][5:0]       set_pairs;
     logic [1:0][5:0]       set_body_end;
     logic [1:0][5:0]       set_last_slot;
     logic [1:0][12:0]      set_col_base;
@@ -164,14 +164,13 @@ module lr_window (
     logic [1:0][1:0][1:0]  set_filter;
     logic [1:0][1:0][23:0] set_vtap;
     logic [1:0][1:0][23:0] set_htap;
-    logic [1:0][1:0][7:0]  set_w0;
-    logic [1:0][1:0][7:0]  set_w1;
     logic [1:0][1:0]       set_use0;
     logic [1:0][1:0]       set_use1;
     logic [1:0][1:0][7:0]  set_scale0;
     logic [1:0][1:0][11:0] set_scale1;
 
     logic                  pass_accept;
+    logic [1:0][23:0]      accept_vtap;
     logic [5:0]            accept_body_end;
     logic [5:0]            accept_slots;
     logic [1:0][1:0]       params_radius0;
@@ -215,21 +214,24 @@ module lr_window (
         .scale1  (params_scale1[1])
     );
 
+    // Keep the self-guided weights in the low half of the vertical taps
+    // A lane reads its vertical taps only in a Wiener pass and its weights only in a self-guided pass.
+    assign accept_vtap[0] = pass_filter_0 == FILTER_SGR ? {pass_vtap_0[23:16], pass_w1_0, pass_w0_0} : pass_vtap_0;
+    assign accept_vtap[1] = pass_filter_1 == FILTER_SGR ? {pass_vtap_1[23:16], pass_w1_1, pass_w0_1} : pass_vtap_1;
+
     // Store accepted descriptors
     always_ff @(posedge clk) begin
         if (pass_accept) begin
             set_group[accept_set] <= pass_group;
-            set_nout[accept_set] <= pass_nout;
+            set_pairs[accept_set] <= pass_nout[6:1];
             set_body_end[accept_set] <= accept_body_end;
             set_last_slot[accept_set] <= accept_slots - 6'd1;
             set_col_base[accept_set] <= pass_col_base;
             set_bit10[accept_set] <= pass_bit10;
             set_tag[accept_set] <= pass_tag;
             set_filter[accept_set] <= {pass_filter_1, pass_filter_0};
-            set_vtap[accept_set] <= {pass_vtap_1, pass_vtap_0};
+            set_vtap[accept_set] <= accept_vtap;
             set_htap[accept_set] <= {pass_htap_1, pass_htap_0};
-            set_w0[accept_set] <= {pass_w0_1, pass_w0_0};
-            set_w1[accept_set] <= {pass_w1_1, pass_w1_0};
         end
         for (int s = 0; s < 2; s++) begin
             if (set_loading[s]) begin
@@ -823,6 +825,16 @@ module lr_window (
     wire [1:0][134:0]      new_column;
     logic [1:0][9:0]       restored;
 
+    // Delay the bit depth to the clip stage of both blends
+    logic       blend_set;
+    logic [1:0] blend_bit10;
+
+    assign blend_set = stage[FILTER_STAGE].set;
+
+    always_ff @(posedge step_clk) begin
+        blend_bit10 <= {blend_bit10[0], set_bit10[blend_set]};
+    end
+
     for (genvar lane = 0; lane < 2; lane++) begin : lane_path
         logic first_lane;
 
@@ -1163,12 +1175,17 @@ module lr_window (
         // Filter both passes
         logic [15:0] filtered0;
         logic [15:0] filtered1;
+        logic [9:0]  filter_sample;
+
+        always_ff @(posedge sgr_clk[lane]) begin
+            filter_sample <= centre_delay[VECTOR_STAGE];
+        end
 
         lr_sgr_filter #(.PASS(0)) u_filter0 (
             .clk      (sgr_clk[lane]),
             .gain_a   (gain_a0),
             .gain_b   (gain_b0),
-            .sample   (centre_delay[VECTOR_STAGE]),
+            .sample   (filter_sample),
             .row_odd  (stage[VECTOR_STAGE].row_odd),
             .filtered (filtered0)
         );
@@ -1177,7 +1194,7 @@ module lr_window (
             .clk      (sgr_clk[lane]),
             .gain_a   (gain_a1),
             .gain_b   (gain_b1),
-            .sample   (centre_delay[VECTOR_STAGE]),
+            .sample   (filter_sample),
             .row_odd  (stage[VECTOR_STAGE].row_odd),
             .filtered (filtered1)
         );
@@ -1193,10 +1210,6 @@ module lr_window (
         end
 
         // Blend
-        logic blend_set;
-
-        assign blend_set = stage[FILTER_STAGE].set;
-
         lr_blend u_blend (
             .clk         (step_clk),
             .sample      (centre_delay[FILTER_STAGE]),
@@ -1204,11 +1217,11 @@ module lr_window (
             .filtered1   (filtered1),
             .wiener      (wiener_delay[FILTER_STAGE]),
             .filter_type (set_filter[blend_set][lane]),
-            .weight0     (set_w0[blend_set][lane]),
-            .weight1     (set_w1[blend_set][lane]),
+            .weight0     (set_vtap[blend_set][lane][7:0]),
+            .weight1     (set_vtap[blend_set][lane][15:8]),
             .use_pass0   (set_use0[blend_set][lane]),
             .use_pass1   (set_use1[blend_set][lane]),
-            .bit10       (set_bit10[blend_set]),
+            .bit10       (blend_bit10[1]),
             .restored    (restored[lane])
         );
     end
@@ -1239,7 +1252,7 @@ module lr_window (
             end else begin
                 result_column <= set_col_base[leaving.set] + {6'd0, leaving.column, 1'b0};
                 result_end <= (leaving.column[2:0] == 3'd7) | leaving.last_body;
-                output_zero1 <= {leaving.column, 1'b1} >= set_nout[leaving.set];
+                output_zero1 <= leaving.column >= set_pairs[leaving.set];
             end
         end
     end

@@ -10,6 +10,8 @@ module lr_blend_tb;
     string            directory;
     int               errors = 0;
 
+    logic        bit10_applied;
+    logic [1:0]  bit10_delay;
     logic        bit10;
     logic        use_pass1;
     logic        use_pass0;
@@ -40,6 +42,13 @@ module lr_blend_tb;
 
     always #0.5 clk = ~clk;
 
+    // Give the bit depth two cycles after the other inputs
+    always @(posedge clk) begin
+        bit10_delay <= {bit10_delay[0], bit10_applied};
+    end
+
+    assign bit10 = bit10_delay[1];
+
     initial begin
         if (!$value$plusargs("vectors=%s", directory)) begin
             directory = "build/lanes/vectors";
@@ -50,7 +59,7 @@ module lr_blend_tb;
 
         for (int cycle = 0; cycle < count[0] + dut.LATENCY - 1; cycle++) begin
             if (cycle < count[0]) begin
-                {bit10, use_pass1, use_pass0, weight1, weight0, filter_type, wiener, filtered1, filtered0,
+                {bit10_applied, use_pass1, use_pass0, weight1, weight0, filter_type, wiener, filtered1, filtered0,
                  sample} = vectors[cycle][WIDTH-1:10];
             end
             @(posedge clk);

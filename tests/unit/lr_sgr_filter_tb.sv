@@ -14,6 +14,7 @@ module lr_sgr_filter_tb #(
     int               errors = 0;
 
     logic                  row_odd;
+    logic [9:0]            sample_applied;
     logic [9:0]            sample;
     logic [2:0][2:0][17:0] gain_b;
     logic [2:0][2:0][8:0]  gain_a;
@@ -33,6 +34,11 @@ module lr_sgr_filter_tb #(
 
     always #0.5 clk = ~clk;
 
+    // Give the sample one cycle after the gains
+    always @(posedge clk) begin
+        sample <= sample_applied;
+    end
+
     initial begin
         if (!$value$plusargs("vectors=%s", directory)) begin
             directory = "build/lanes/vectors";
@@ -44,7 +50,7 @@ module lr_sgr_filter_tb #(
 
         for (int cycle = 0; cycle < count[0] + dut.LATENCY - 1; cycle++) begin
             if (cycle < count[0]) begin
-                {row_odd, sample, gain_b, gain_a} = vectors[cycle][WIDTH-1:16];
+                {row_odd, sample_applied, gain_b, gain_a} = vectors[cycle][WIDTH-1:16];
             end
             @(posedge clk);
             #0.1;
