@@ -249,6 +249,11 @@ M6, whose next widths are five times the plain one), and a two-level H-tree feed
 makes the leaves. The west and east port registers hang on one symmetric branch taken from the centre at
 the level of the quadrant taps, so their arrivals match each other and the mean arrival of all
 registers. SRAM clock pins are taken off before the tree is built and joined to the register tree after.
+Leaves take at most 40 registers within 40 um, and a leaf left with more registers by the leaf
+refinement is split in two, to keep clock-pin slew under the 60 ps that sign-off allows at TT.
+The tree stage brings each branch to the mean arrival with delay buffers on placement parasitics. The
+global-route stage judges the port taps' delay buffers again on global-route parasitics, since the
+placement estimate misjudges the long feeds of the port taps.
 Targets: 300 ps insertion at SS (limit 350), 60 ps skew (limit 80), 20 ps between west and east port
 registers (limit 25), and port registers within 20 ps of the mean arrival.
 
@@ -257,10 +262,41 @@ Power grid and layers
 
 Signals use M1 to M6. M7 carries no signal and no strap, so the chip can route over the array. The grid
 has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps on top; M6 joins M9 through via stacks whose
-only M7 and M8 metal is their landing pads. M5 straps cross the macros' M4 supply pins. The macros are
-taken at 3 mW for each single-port and 2 mW for each two-port macro, and the static drop is held to 2% on
-each rail at the typical corner. The drop analysis feeds each rail at one point per bump of an assumed
-chip bump grid, 50 um apart in both directions with the VSS grid offset by half a pitch, each point on
-the nearest M9 strap of its rail (``signoff/ostuni_lr.power.toml``, written by
-``scripts/power_sources.tcl`` from the grid). The bump pitch is this project's assumption; the
-requirements do not give the chip's bumps.
+only M7 and M8 metal is their landing pads. M5 straps cross the macros' M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M8
+     - horizontal
+     - 1.4
+     - 10.8
+   * - M9
+     - vertical
+     - 0.6
+     - 5.4
+
+A stack's M7 pad is as wide as the M9 strap above it, and M7 may be at most 0.64 um wide, so the M9 straps
+are narrow and close rather than wide. M8 straps lie in the gaps between the M6 pairs, 1 um or more from
+the stacks' M8 pads, which sets their width.
+
+The macros are taken at 3 mW for each single-port and 2 mW for each two-port macro, and the static drop
+is held to 2% on each rail at the typical corner. Note that sign-off adds these figures to the power of
+the macros' own Liberty views, so a window macro counts about 7.5 mW and a stripe macro about 5.8 mW.
+The drop analysis assumes chip bumps 50 um apart in both directions for each rail, the VSS bumps offset
+by half a pitch, each with a 16 um square pad joined to every M9 strap of its rail below it. Each pad
+becomes a column of feed points 2 um apart along those straps (``signoff/ostuni_lr.power.toml``,
+written by ``scripts/power_sources.tcl`` from the grid). The bump pitch and pad size are this
+project's assumptions; the requirements do not give the chip's bumps.

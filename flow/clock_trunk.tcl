@@ -293,11 +293,12 @@ proc refine_leaves {root_net} {
     }
 
     # Split the leaves that the moves have overloaded
-    # A leaf buffer with more than 36 registers gave clock-pin slews up to 72 ps at TT once routed
-    # (r07), against 60. The western half of its registers moves to a twin on the same parent.
+    # A leaf buffer left with 54 registers gave clock-pin slews up to 72 ps at TT once routed (r07),
+    # against 60. The western half of the registers of a leaf with more than the cluster size of 40
+    # moves to a twin on the same parent.
     foreach net $leaves {
       set sinks [register_sinks $net]
-      if {[llength $sinks] <= 36} continue
+      if {[llength $sinks] <= 40} continue
       set sorted [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [iterm_location $iterm] 0]}]]
       set half [lmap pair [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]] {lindex $pair 0}]
       set driver [[$net getFirstOutput] getInst]

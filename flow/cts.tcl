@@ -139,8 +139,8 @@ clock_tree_synthesis -clk_nets [join $cts_nets " "] \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_size 40 \
+  -sink_clustering_max_diameter 40 \
   -balance_levels \
   -repair_clock_nets
 

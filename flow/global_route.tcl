@@ -23,7 +23,7 @@ set_routing_layers -signal M2-M6 -clock M5-M6
 # The kit's width tables allow no double width on M5 or M6 (M5 takes 0.024 um, then 0.12 um; M6 0.032
 # um, then 0.16 um): a first detailed route with double width was left with 215 Rect Only markers on
 # M5 after 11 passes, falling by about ten a pass (r07). The trunk keeps the plain width at double
-# spacing.
+# spacing. The stray and split leaves of the leaf refinement are leaf nets and keep the plain rule.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -35,7 +35,8 @@ foreach name {M5 M6} {
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 set trunk_nets 0
 foreach net [$block getNets] {
-  if {[string match clock_*_net [$net getName]]} {
+  set name [$net getName]
+  if {[string match clock_*_net $name] && ![string match clock_stray_* $name] && ![string match clock_split_* $name]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }
