@@ -176,7 +176,9 @@ proc clock_trunk {clock_net from_x from_y to_x to_y} {
 # Give a memory its own clock branch from the memory root
 # A feed buffer at the root drives the long wire to a buffer at the memory pins. The wire then loads
 # no register net, and the large clock pin load of the macro sees a short wire. The branch starts
-# early and is brought to the mean arrival with the other branches.
+# early and is brought to the mean arrival with the other branches. Its delay buffers go ahead of the
+# buffer at the memory pins: ahead of the feed buffer, up to five for each of the ten macros piled up
+# at the die centre and left global routing with 180 tracks of overflow there (r08).
 proc join_memory_clock {inst memory_pins root_net} {
   set pins {}
   foreach iterm $memory_pins {
@@ -192,7 +194,7 @@ proc join_memory_clock {inst memory_pins root_net} {
   foreach iterm $pins {
     $iterm connect $net
   }
-  return [[[ord::get_db_block] findInst ${name}_feed] findITerm A]
+  return [[[ord::get_db_block] findInst $name] findITerm A]
 }
 
 # Level and pull the leaves of one branch
