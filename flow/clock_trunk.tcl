@@ -451,8 +451,8 @@ proc trim_port_delays {clock_net taps rounds} {
     estimate_parasitics -global_routing
     sta::worst_slack_cmd max
     set target [register_mean_arrival $clock_net]
-    set changed 0
-    global_route -start_incremental
+    set late {}
+    set early {}
     foreach name $taps {
       set tap [$block findInst $name]
       set input [clock_input $tap]
@@ -460,26 +460,34 @@ proc trim_port_delays {clock_net taps rounds} {
       set driver [[$input getNet] getFirstOutput]
       puts [format "port tap %s: %+.1f ps against the mean" $name $offset]
       if {$offset > 16.0 && [string match clock_delay_* [[$driver getInst] getName]]} {
-        set delay [$driver getInst]
-        set delay_net [$input getNet]
-        set parent [[$delay findITerm A] getNet]
-        $input disconnect
-        $input connect $parent
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $delay_net
-        incr changed
+        lappend late $input
       } elseif {$offset < -12.0} {
-        lassign [iterm_location $input] x y
-        set delay_net [clock_buffer clock_delay_route_${round}_[$input getId] [$input getNet] $x $y \
-          BUFx4_ASAP7_75t_SL]
-        $input disconnect
-        $input connect $delay_net
-        incr changed
+        lappend early $input
       }
+    }
+    puts [format "port trim round %d: mean %.1f ps, %d taps to change" $round $target \
+      [expr {[llength $late] + [llength $early]}]]
+    if {![llength $late] && ![llength $early]} break
+
+    # Change the delays and route the changed nets again
+    global_route -start_incremental
+    foreach input $late {
+      set delay [[[$input getNet] getFirstOutput] getInst]
+      set delay_net [$input getNet]
+      set parent [[$delay findITerm A] getNet]
+      $input disconnect
+      $input connect $parent
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+    }
+    foreach input $early {
+      lassign [iterm_location $input] x y
+      set delay_net [clock_buffer clock_delay_route_${round}_[$input getId] [$input getNet] $x $y \
+        BUFx4_ASAP7_75t_SL]
+      $input disconnect
+      $input connect $delay_net
     }
     detailed_placement
     global_route -end_incremental
-    puts [format "port trim round %d: mean %.1f ps, %d taps changed" $round $target $changed]
-    if {!$changed} break
   }
 }
