@@ -95,7 +95,9 @@ set_propagated_clock [all_clocks]
 trim_port_delays [[$block findBTerm clk] getNet] {clock_port_w clock_port_e clock_port_n} 3
 
 # Repair timing on the global routes
-estimate_parasitics -global_routing
+# The trim's last round estimates the parasitics on the final routes, and an estimate right after it
+# stops with EST-0104. A trim that still changes a delay in its last round leaves that net's
+# parasitics to the timer's incremental update.
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
