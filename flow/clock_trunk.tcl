@@ -444,8 +444,9 @@ proc register_mean_arrival {clock_net} {
 # Trim the delay buffers ahead of the port taps on the global routes
 # Each round removes the delay buffer right ahead of a tap whose registers are late by more than
 # 16 ps against the mean of all registers, or adds one ahead of a tap that is early by more than 12
-# ps, and routes the changed nets again.
-proc trim_port_delays {clock_net taps rounds} {
+# ps, and routes the design again. An incremental route that destroys a net leaves the parasitics
+# inconsistent (EST-0104 at the next repair, r08), so the route is a full one.
+proc trim_port_delays {clock_net taps rounds route_command} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
@@ -469,8 +470,7 @@ proc trim_port_delays {clock_net taps rounds} {
       [expr {[llength $late] + [llength $early]}]]
     if {![llength $late] && ![llength $early]} break
 
-    # Change the delays and route the changed nets again
-    global_route -start_incremental
+    # Change the delays and route again
     foreach input $late {
       set delay [[[$input getNet] getFirstOutput] getInst]
       set delay_net [$input getNet]
@@ -488,6 +488,6 @@ proc trim_port_delays {clock_net taps rounds} {
       $input connect $delay_net
     }
     detailed_placement
-    global_route -end_incremental
+    uplevel #0 $route_command
   }
 }

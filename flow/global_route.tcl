@@ -92,12 +92,15 @@ puts "global route overflow: $overflow congested cells"
 # at SS once routed (r07), against a port skew limit of 50. Their delay buffers are judged again here.
 source flow/clock_trunk.tcl
 set_propagated_clock [all_clocks]
-trim_port_delays [[$block findBTerm clk] getNet] {clock_port_w clock_port_e clock_port_n} 3
+trim_port_delays [[$block findBTerm clk] getNet] {clock_port_w clock_port_e clock_port_n} 3 {
+  global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 30 \
+    -allow_congestion -verbose
+}
+set overflow [count_overflow $reports/congestion.rpt]
+puts "global route overflow after the trim: $overflow congested cells"
 
 # Repair timing on the global routes
-# The trim's last round estimates the parasitics on the final routes, and an estimate right after it
-# stops with EST-0104. A trim that still changes a delay in its last round leaves that net's
-# parasitics to the timer's incremental update.
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
