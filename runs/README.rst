@@ -81,3 +81,12 @@ something follows the table.
      - 0 router markers; sign-off drc M7.W.2 (185)
      - 17,821 (sign-off cell area)
      - ``r07_routed.rst``
+   * - r08
+     - global route (five attempts; the fifth still running)
+     - +5.6 (clock tree, placement parasitics)
+     - 0
+     - +8.3 (clock tree)
+     - 0 (after 5 extra passes)
+     - not run
+     - about 16,100 (placement)
+     - ``r08_grid_clock_rtl.rst``

@@ -1,0 +1,76 @@
+r08: narrow M9 grid, bump pads, trimmed port branch, RTL without redundant registers
+=====================================================================================
+
+The run took the r07 sign-off misses in turn: the grid's M7 pads, the IR drop, the clock-pin slew,
+the stream port skew and the RTL-against-netlist mismatch. It ran from synthesis on commit 2dee7e6
+(RTL) with the stages of commits 28321e7 to 5df6c10, 8 threads throughout. It did not reach
+detailed routing in this session, so no sign-off check ran on it.
+
+::
+
+   synthesis          124,833 cells (r07: 131,048), 24,479 um2 with macros
+   placement          setup +21.5 ps at SS, utilization 56.4%
+   clock tree         setup +5.6 ps, hold +8.3 ps (placement parasitics)
+                      registers mean 341.1 ps, 310.5 to 375.1 ps (placement estimate)
+   global route       no overflow after 5 extra passes (attempts three and four)
+
+Grid and feed points
+--------------------
+
+The M7.W.2 markers of r07 were the M7 pads of the M6-to-M9 via stacks, 1.542 um wide under 1.6 um M9
+straps, against a maximum of 0.64 um. The M9 straps are now 0.6 um wide at a 5.4 um pitch for each
+rail, so the pads are 0.516 um (``via6_7_600_288_3_3``), and the M8 straps are 1.4 um at 10.8 um. A
+wider M8 strap (1.76 um and more) left pdngen unable to place the stacks (PDN-0179). Each bump is now
+a 16 um pad joined to the M9 straps of its rail below it: 400 VDD and 360 VSS feed points on the r08
+die (440 and 360 on the wider r07 die of the scratch analysis below).
+
+Before the run, the grid variants were rebuilt on the r07 database and solved with the kit's
+resistances and sign-off's instance powers (a scratch analysis, not committed):
+
+::
+
+   grid                                         VDD drop   VSS drop
+   r07 grid, one point a bump                      --        7.13 %
+   0.6 um M9 at 5.4 um, 1.0 um M8, pads           2.75 %     4.07 %
+   as above, 1.4 um M8 (chosen)                   2.53 %     3.62 %
+
+The worst points stay at the four window macros on the west and east edges (25 mV on VSS at the west
+pair), which take about 7.5 mW each and lie 40 um or more from the nearest VSS bump column.
+
+Clock tree
+----------
+
+The first attempt took 30-register leaf clusters to lower the clock-pin slew. It built 751 clock
+buffers against r07's 554, and global routing still overflowed after 60 extra passes; it was stopped.
+The clusters went back to 40, and only a leaf left with more than 40 registers is split. The second
+attempt overflowed by up to 180 tracks in single gcells at the die centre, named by chains of up to
+five delay buffers: the branch balance had put every memory branch's delays ahead of its feed buffer
+at the centre. They now go ahead of the buffer at the memory pins, and the third attempt routed with
+no overflow after 5 extra passes. It then stopped on EST-0104 (inconsistent parasitics state) after
+the port trim, first at the estimate that followed the trim and, with that estimate taken out, at
+repair_design. The trim had destroyed a delay buffer's net inside an incremental route; it now
+routes the whole design again after a change (5df6c10). That fifth attempt was still running when
+the session ended.
+
+The port trim on global-route parasitics moved the stream port tap from +18.7 to -3.1 ps against the
+mean by removing one delay buffer; the bus port taps stood at -7.3 and -7.0 ps.
+
+RTL
+---
+
+The r07 rtl check's 263 unpartnered RTL registers were register bits that synthesis dropped as
+constants or merged as duplicates, and the 457 failing registers read them. Commit 2dee7e6 stores
+none of them (14,639 to 14,408 flip-flop bits in a flat read, 6,200 fewer synthesized cells). The
+unit, top-level, feed and window benches pass on it, and so do signoff's lock, design, bench,
+coverage and mutants. The rtl check itself needs a final netlist and has not run on it.
+
+A new mutant survivor came with the new RTL: bit 3 of an inner carry-save XOR of ``u_gain0``'s B
+offset (``rtl/lr_sgr_gain.sv``, line 117). It shifts B by 8 before a 12-bit rounding, which changes
+about 4 samples in a million; no short top-level run reaches it, and the lane unit bench, which
+does, is not part of the mutants check. It has no better test yet.
+
+Not run
+-------
+
+Detailed routing, the ECO stage, fill and GDS on r08; the complete sign-off run; the project's clock
+report, scan shift simulation, SLVT share, hand-off views and abutment check on an r08 layout.

@@ -16,32 +16,39 @@ design of r04.
 
 ## Status
 
-**Not signed off: SIGNOFF FAIL.** The complete `signoff run signoff/ostuni_lr.toml` ran on the r07 GDS
-(both modes, `func` and `shift`): 24 checks pass, and rtl, ir, drc and clocks fail. Every miss stands
-in `signoff/pending` with its figure, and the run's figures are in `runs/signoff.csv`. Figures come from
-run r07 on commit `645f78b` (RTL) with the flow scripts of commit `4874aa9` and the ECO stage of
-`0705e07`; see `runs/README.rst` and `runs/r07_routed.rst`.
+**Not signed off: SIGNOFF FAIL.** The last complete `signoff run signoff/ostuni_lr.toml` ran on the r07
+GDS (both modes, `func` and `shift`): 24 checks pass, and rtl, ir, drc and clocks fail. Every miss
+stands in `signoff/pending` with its figure, and that run's figures are in `runs/signoff.csv`. The
+measured figures below come from run r07 (RTL of commit `645f78b`, flow scripts of `4874aa9` and
+`0705e07`; see `runs/r07_routed.rst`), and the clock report figures from the project's
+`scripts/clock_report.tcl` on the r07 layout at SS.
 
-| Target | Requirement | Measured (sign-off, r07) | Status |
+Run r08 (`runs/r08_grid_clock_rtl.rst`) carries the fixes for those misses: a new RTL without
+constant or duplicated register bits (`2dee7e6`), narrow close M9 straps and wider M8 straps, bump
+pads as feed points, split overloaded clock leaves, and a port-tap trim on global-route parasitics. It
+reached global routing with no overflow; detailed routing, GDS and sign-off have not run on it, so
+none of those fixes is confirmed by `signoff` yet.
+
+| Target | Requirement | Measured (r07 unless noted) | Status |
 |---|---|---|---|
 | Bit-exact filtering | AV1 section 7.17 | bench passes on RTL, synthesized and final netlists (bench, gatesim) | met |
-| Throughput | at least 800 per mille per lane | 829 per mille | met |
+| Throughput | at least 800 per mille per lane | 829 per mille (also on the RTL of `2dee7e6`) | met |
 | Setup at SS, 1.0 GHz | slack at least 0 | +11.5 ps, extracted, 5% derates, both modes (slack) | met |
 | Hold at FF | slack at least 0 | +3.5 ps (slack) | met |
-| Clock insertion at SS | at most 350 ps | mean arrival 273.5 ps; the maximum is not measured on the final layout | open |
-| Clock skew at SS | at most 80 ps | 81.1 ps (`clock_skew_ns`) | missed |
-| Port registers against the mean | sign-off limit 50 ps | 54.0 ps at a cdef port register, 4 of 760 over | missed |
-| Clock slew at TT | sign-off limit 60 ps | 71.9 ps, 18 of 14,937 clock pins over | missed |
-| West against east port registers | within 25 ps | not read on the final layout | open |
+| Clock insertion at SS | at most 350 ps | 327.4 ps at the latest register (clock report) | met |
+| Clock skew at SS | at most 80 ps | 81.1 ps (clock report and `clock_skew_ns`) | missed |
+| West against east port registers | within 25 ps | 5.3 ps at SS (clock report); TT and FF not read | open |
+| Port registers against the mean | target 20 ps, sign-off limit 50 ps | 54.0 ps at a cdef port register, 4 of 760 over | missed |
+| Clock slew at TT | sign-off limit 60 ps | 71.9 ps, 18 of 14,937 clock pins under one leaf | missed |
 | Equivalence, final against synthesized netlist | proved | passes (equiv) | met |
-| Final netlist against RTL | proved or matched | 457 registers and 6 macro inputs differ (rtl); cause not found | missed |
+| Final netlist against RTL | proved or matched | 457 registers and 6 macro inputs differ (rtl); cause found and removed in the RTL of `2dee7e6`, not yet checked | missed |
 | Routing | no marker, signals on M1 to M6 | passes (routing); signals on M2 to M6 | met |
-| DRC | no class beyond a stock block's | M7.W.2, 185 markers in 98 of 486 windows (grid via-stack pads) | missed |
+| DRC | no class beyond a stock block's | M7.W.2, 185 markers (grid via-stack pads); the r08 grid's pads are 0.516 um, not yet checked | missed |
 | LVS | clean | passes | met |
-| Static IR drop | at most 2% per rail | VDD 5.31%, VSS 7.53%, at the edge window macros, fed at a 50 um bump grid | missed |
+| Static IR drop | at most 2% per rail | VDD 5.31%, VSS 7.53%; the r08 grid solved on the r07 database gave 2.53% and 3.62% (scratch analysis) | missed |
 | Power | reported | 108.9 mW on the workload | figure |
-| SLVT share | at most 35% of cells | 9.1% (r04); not measured on r07 | open |
-| Size | about 50,000 cells (estimate) | 131,038 synthesized cells, under the 1.5x ceiling (size) | corrected in the specification |
+| SLVT share | at most 35% of cells | 9.1% (r04); not measured since | open |
+| Size | about 50,000 cells (estimate) | 131,038 synthesized cells (r08: 124,833), under the 1.5x ceiling (size) | corrected in the specification |
 | Mutants, coverage | 85% and 70%; 90% | pass | met |
 
 ## Closed and open
@@ -49,14 +56,22 @@ run r07 on commit `645f78b` (RTL) with the flow scripts of commit `4874aa9` and 
 Closed: the specification and interface documents, the review table, the reference model and its cases,
 the full-size RTL, the self-checking bench with the workload figure, mutants and coverage in CI, the
 constraints by mode, scan insertion (16 chains), the clock tree as planned, global and detailed
-routing with no overflow and no marker, the timing ECO stage (nothing to repair on r07), fill, GDS, and
-the first complete sign-off run with its misses listed.
+routing with no overflow and no marker (r07), the timing ECO stage, fill, GDS, and the first complete
+sign-off run with its misses listed.
 
-Open: the sign-off misses above (M7 width at the grid's via stacks, IR drop at the edge macros, clock
-skew, port skew and clock slew, and the RTL-against-netlist mismatch); the project's own checks on the
-final database (clock report at SS, TT and FF, scan shift simulation on the final netlist, SLVT share,
-hand-off views, view check and abutment check); and RTL freeze, which is not declared while the rtl
-check's mismatch is unexplained.
+Open:
+
+- The sign-off misses above. r08 has a fix for each, unconfirmed. The IR drop is not expected to meet
+  2% even with the r08 grid: the four window macros at the west and east edges take about 7.5 mW
+  each and lie 40 um or more from the nearest VSS bump column of the assumed bump grid.
+- The locked macro power for the drop analysis (3 and 2 mW) is added by `signoff` to the macros' own
+  Liberty power, so a window macro counts about 7.5 mW and a stripe macro about 5.8 mW, where the
+  requirements take 2 and 3 mW a macro. The limit is kept as locked.
+- A mutant survivor of the RTL of `2dee7e6` (bit 3 of an inner carry-save XOR of the first
+  self-guided gain unit's B offset) changes about 4 samples in a million and has no better test yet.
+- The project's own checks on a final r08 layout: clock report at SS, TT and FF, scan shift simulation
+  on the final netlist, SLVT share, hand-off views, view check and abutment check.
+- RTL freeze, which waits for the rtl check on a netlist of the RTL of `2dee7e6`.
 
 ## Documents
 
@@ -79,6 +94,6 @@ NumPy, and the `signoff` command, which is the project's sign-off.
 runs the model's self-test, the unit benches, `signoff run signoff/ostuni_lr.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run
 --early` on the placed database, and the floorplan and scan check with its spoiled-input test. It takes
-about 15 minutes on 8 threads. `make signoff` rebuilds everything to GDS and runs the complete sign-off
+about 20 minutes on 8 threads. `make signoff` rebuilds everything to GDS and runs the complete sign-off
 and the project's own checks (four-state reset simulation, scan shift simulation, SLVT share, clock
 report at every corner, hand-off views and the abutment check).
