@@ -206,7 +206,7 @@ $(CTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run_stage,cts)
 
 $(STAMPS)/global_route: $(CTS)/4_cts.odb FORCE
-	$(call fingerprint,$< flow/global_route.tcl flow/clock_trunk.tcl flow/corners.tcl $(SDC_FUNC))
+	$(call fingerprint,$< flow/global_route.tcl flow/corners.tcl $(SDC_FUNC))
 
 $(CTS)/5_1_grt.odb: $(STAMPS)/global_route
 	$(call run_stage,global_route)

@@ -251,9 +251,10 @@ the level of the quadrant taps, so their arrivals match each other and the mean 
 registers. SRAM clock pins are taken off before the tree is built and joined to the register tree after.
 Leaves take at most 40 registers within 40 um, and a leaf left with more registers by the leaf
 refinement is split in two, to keep clock-pin slew under the 60 ps that sign-off allows at TT.
-The tree stage brings each branch to the mean arrival with delay buffers on placement parasitics. The
-global-route stage judges the port taps' delay buffers again on global-route parasitics, since the
-placement estimate misjudges the long feeds of the port taps.
+The tree stage brings each branch to the mean arrival with delay buffers on placement parasitics;
+a memory branch's delay buffers stand at the memory end. Note that the placement estimate misjudges
+the long feeds of the port taps: the stream port registers arrived 54 ps after the mean once routed
+(r07), where the tree stage had them 8 ps late.
 Targets: 300 ps insertion at SS (limit 350), 60 ps skew (limit 80), 20 ps between west and east port
 registers (limit 25), and port registers within 20 ps of the mean arrival.
 

@@ -87,19 +87,8 @@ proc count_overflow {path} {
 set overflow [count_overflow $reports/congestion.rpt]
 puts "global route overflow: $overflow congested cells"
 
-# Trim the port branches on the global routes
-# The tree stage balances on placement parasitics, which left the stream port registers 54 ps late
-# at SS once routed (r07), against a port skew limit of 50. Their delay buffers are judged again here.
-source flow/clock_trunk.tcl
-set_propagated_clock [all_clocks]
-trim_port_delays [[$block findBTerm clk] getNet] {clock_port_w clock_port_e clock_port_n} 3 {
-  global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 30 \
-    -allow_congestion -verbose
-}
-set overflow [count_overflow $reports/congestion.rpt]
-puts "global route overflow after the trim: $overflow congested cells"
-
 # Repair timing on the global routes
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100

@@ -82,7 +82,7 @@ something follows the table.
      - 17,821 (sign-off cell area)
      - ``r07_routed.rst``
    * - r08
-     - global route (five attempts; the fifth still running)
+     - global route (five attempts, stopped by EST-0104 after the port trim)
      - +5.6 (clock tree, placement parasitics)
      - 0
      - +8.3 (clock tree)

@@ -1,5 +1,5 @@
-r08: narrow M9 grid, bump pads, trimmed port branch, RTL without redundant registers
-=====================================================================================
+r08: narrow M9 grid, bump pads, clock fixes, RTL without redundant registers
+=========================================================================
 
 The run took the r07 sign-off misses in turn: the grid's M7 pads, the IR drop, the clock-pin slew,
 the stream port skew and the RTL-against-netlist mismatch. It ran from synthesis on commit 2dee7e6
@@ -12,7 +12,8 @@ detailed routing in this session, so no sign-off check ran on it.
    placement          setup +21.5 ps at SS, utilization 56.4%
    clock tree         setup +5.6 ps, hold +8.3 ps (placement parasitics)
                       registers mean 341.1 ps, 310.5 to 375.1 ps (placement estimate)
-   global route       no overflow after 5 extra passes (attempts three and four)
+   global route       no overflow after 5 extra passes (attempts three to five); no database
+                      written, each attempt stopped with EST-0104 after the port trim
 
 Grid and feed points
 --------------------
@@ -48,9 +49,15 @@ five delay buffers: the branch balance had put every memory branch's delays ahea
 at the centre. They now go ahead of the buffer at the memory pins, and the third attempt routed with
 no overflow after 5 extra passes. It then stopped on EST-0104 (inconsistent parasitics state) after
 the port trim, first at the estimate that followed the trim and, with that estimate taken out, at
-repair_design. The trim had destroyed a delay buffer's net inside an incremental route; it now
-routes the whole design again after a change (5df6c10). That fifth attempt was still running when
-the session ended.
+repair_design. The trim had destroyed a delay buffer's net inside an incremental route, so the
+fifth attempt (5df6c10) routed the whole design again after the change instead. It again removed one
+delay buffer (stream port tap from +18.7 to -5.4 ps, bus port taps -7.5 and -7.1 ps) and routed with
+no overflow, but the estimate after the new route printed more than 1,000 EST-0026 warnings (missing
+route to pin) and the next estimate stopped with EST-0104 once more. A second full global route in one
+session therefore does not serve either. The port trim still needs a form that keeps the parasitics
+consistent, for example deciding the delays on the global routes and applying them before the
+stage's one route. The trim was therefore taken out of the stage again (the commit after 00b84e3),
+so that the committed flow builds a routed database; the stream port skew of r07 stays open.
 
 The port trim on global-route parasitics moved the stream port tap from +18.7 to -3.1 ps against the
 mean by removing one delay buffer; the bus port taps stood at -7.3 and -7.0 ps.

@@ -25,9 +25,11 @@ measured figures below come from run r07 (RTL of commit `645f78b`, flow scripts 
 
 Run r08 (`runs/r08_grid_clock_rtl.rst`) carries the fixes for those misses: a new RTL without
 constant or duplicated register bits (`2dee7e6`), narrow close M9 straps and wider M8 straps, bump
-pads as feed points, split overloaded clock leaves, and a port-tap trim on global-route parasitics. It
-reached global routing with no overflow; detailed routing, GDS and sign-off have not run on it, so
-none of those fixes is confirmed by `signoff` yet.
+pads as feed points, split overloaded clock leaves, and memory-branch delay buffers moved from the
+die centre to the memory ends. It reached global routing with no overflow, but a port-tap trim on
+global-route parasitics stopped every attempt with an inconsistent parasitics state (EST-0104), and
+the trim was taken out again. Detailed routing, GDS and sign-off have not run on r08, and none of its
+fixes is confirmed by `signoff` yet.
 
 | Target | Requirement | Measured (r07 unless noted) | Status |
 |---|---|---|---|
@@ -61,7 +63,8 @@ sign-off run with its misses listed.
 
 Open:
 
-- The sign-off misses above. r08 has a fix for each, unconfirmed. The IR drop is not expected to meet
+- The sign-off misses above. r08 has an unconfirmed fix for each but the stream port skew, whose
+  port-tap trim on global-route parasitics still needs a form that keeps the parasitics consistent. The IR drop is not expected to meet
   2% even with the r08 grid: the four window macros at the west and east edges take about 7.5 mW
   each and lie 40 um or more from the nearest VSS bump column of the assumed bump grid.
 - The locked macro power for the drop analysis (3 and 2 mW) is added by `signoff` to the macros' own
