@@ -1,5 +1,5 @@
 r08: narrow M9 grid, bump pads, clock fixes, RTL without redundant registers
-=========================================================================
+============================================================================
 
 The run took the r07 sign-off misses in turn: the grid's M7 pads, the IR drop, the clock-pin slew,
 the stream port skew and the RTL-against-netlist mismatch. It ran from synthesis on commit 2dee7e6
