@@ -82,10 +82,10 @@ something follows the table.
      - 17,821 (sign-off cell area)
      - ``r07_routed.rst``
    * - r08
-     - global route (five attempts, stopped by EST-0104 after the port trim)
-     - +5.6 (clock tree, placement parasitics)
+     - global route (sixth attempt; five stopped)
+     - +3.7
      - 0
-     - +8.3 (clock tree)
+     - +14.7
      - 0 (after 5 extra passes)
      - not run
      - about 16,100 (placement)

@@ -3,8 +3,9 @@ r08: narrow M9 grid, bump pads, clock fixes, RTL without redundant registers
 
 The run took the r07 sign-off misses in turn: the grid's M7 pads, the IR drop, the clock-pin slew,
 the stream port skew and the RTL-against-netlist mismatch. It ran from synthesis on commit 2dee7e6
-(RTL) with the stages of commits 28321e7 to 5df6c10, 8 threads throughout. It did not reach
-detailed routing in this session, so no sign-off check ran on it.
+(RTL) with the stages of commits 28321e7 to 5df6c10, 8 threads throughout. Detailed routing
+started on the sixth attempt's global routes as the session ended and did not finish, so no
+sign-off check ran on r08.
 
 ::
 
@@ -12,8 +13,9 @@ detailed routing in this session, so no sign-off check ran on it.
    placement          setup +21.5 ps at SS, utilization 56.4%
    clock tree         setup +5.6 ps, hold +8.3 ps (placement parasitics)
                       registers mean 341.1 ps, 310.5 to 375.1 ps (placement estimate)
-   global route       no overflow after 5 extra passes (attempts three to five); no database
-                      written, each attempt stopped with EST-0104 after the port trim
+   global route       attempts three to five: no overflow after 5 extra passes, then EST-0104
+                      after the port trim; sixth attempt, trim taken out (102ef0f): no overflow,
+                      none after repair, setup +3.7 ps at SS, hold +14.7 ps; 5_1_grt.odb written
 
 Grid and feed points
 --------------------

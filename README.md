@@ -28,8 +28,9 @@ constant or duplicated register bits (`2dee7e6`), narrow close M9 straps and wid
 pads as feed points, split overloaded clock leaves, and memory-branch delay buffers moved from the
 die centre to the memory ends. It reached global routing with no overflow, but a port-tap trim on
 global-route parasitics stopped every attempt with an inconsistent parasitics state (EST-0104), and
-the trim was taken out again. Detailed routing, GDS and sign-off have not run on r08, and none of its
-fixes is confirmed by `signoff` yet.
+the trim was taken out again. The sixth attempt, on commit `102ef0f`, routed globally with no
+overflow at +3.7 ps setup and +14.7 ps hold. Detailed routing, GDS and sign-off have not finished on
+r08, and none of its fixes is confirmed by `signoff` yet.
 
 | Target | Requirement | Measured (r07 unless noted) | Status |
 |---|---|---|---|
