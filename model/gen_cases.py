@@ -43,11 +43,21 @@ NO_BEAT = 0xFFFFFFFF
 
 
 def frame_spec(width, height, bitdepth=10, mono=False, unit_size=(64, 32), units="mixed",
-               x0=0, bw=None, tag=1, patches=True, edges=True):
+               x0=0, bw=None, tag=1, patches=True, edges=True, pairs=None, sgr=None):
     return {"width": width, "height": height, "bitdepth": bitdepth, "mono": mono,
             "unit_size": unit_size, "units": units, "x0": x0,
             "bw": width - x0 if bw is None else bw, "tag": tag,
-            "patches": patches, "edges": edges}
+            "patches": patches, "edges": edges, "pairs": pairs, "sgr": sgr}
+
+
+# A flat 10-bit area of 769 gives radius-2 boxes with b = 19225 and z = 0 (A = 1), for which
+# (256 - A) * b * oneOverN lies 4 below a rounding step of B, so B depends on a low sum bit of the
+# carry-save reduction in lr_sgr_gain. Each pair raises a sample by the step and lowers the one above
+# it by the same amount, which keeps b of every box over both and moves the filtered sample onto a
+# rounding step of F. Set 8 with weights -71 and 85 carries a change of B by one to the restored
+# sample at seven places of each plane.
+FLAT_LEVEL = 769
+FLAT_PAIRS = ((3, 8, 8), (3, 16, -8), (3, 24, 24), (5, 12, -24), (5, 20, 40), (5, 28, -40))
 
 
 CASES = {
@@ -65,6 +75,7 @@ CASES = {
         frame_spec(67, 40, bitdepth=8, unit_size=(256, 256), tag=11),
         frame_spec(65, 24, unit_size=(128, 64), tag=12),
         frame_spec(97, 37, tag=13),
+        frame_spec(64, 16, units="sgr_fixed", tag=14, pairs=FLAT_PAIRS, sgr=(8, -71, 85)),
     ]},
 }
 
@@ -102,6 +113,14 @@ def picture(rng, width, height, bitdepth, patches, edges):
             values[r:r + h, c:c + w] = pattern
 
     return np.clip(np.rint(values), 0, top).astype(np.int64)
+
+
+def flat_picture(width, height, pairs):
+    values = np.full((height, width), FLAT_LEVEL, dtype=np.int64)
+    for row, col, step in pairs:
+        values[row, col] += step
+        values[row - 1, col] -= step
+    return values
 
 
 def deblocked_version(rng, cdef, bitdepth):
@@ -143,7 +162,7 @@ def sgr_weights(rng, sgr_set):
 
 
 def unit_type(rng, units, row, col):
-    if units == "sgr_cycle":
+    if units in ("sgr_cycle", "sgr_fixed"):
         return 2
     if units == "alternate":
         return 1 + ((row + col) & 1)
@@ -162,7 +181,10 @@ def make_frame(rng, spec):
     deblocked = []
     for plane in range(planes):
         w, h = sizes[min(plane, 1)]
-        samples = picture(rng, w, h, bitdepth, spec["patches"], spec["edges"])
+        if spec["pairs"] is None:
+            samples = picture(rng, w, h, bitdepth, spec["patches"], spec["edges"])
+        else:
+            samples = flat_picture(w, h, spec["pairs"])
         cdef.append(samples)
         deblocked.append(deblocked_version(rng, samples, bitdepth))
 
@@ -183,6 +205,9 @@ def make_frame(rng, spec):
                 types[row, col] = kind
                 if kind == 1:
                     wiener[row, col] = wiener_taps(rng, plane)
+                elif kind == 2 and spec["units"] == "sgr_fixed":
+                    sets[row, col] = spec["sgr"][0]
+                    xqd[row, col] = spec["sgr"][1:]
                 elif kind == 2:
                     if spec["units"] == "sgr_cycle":
                         sgr_set = sgr_count % 16
