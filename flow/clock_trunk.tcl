@@ -339,8 +339,9 @@ proc mean_arrival {net} {
 # Each round measures every branch and puts one more buffer ahead of the input of each branch that is
 # early by more than 12 ps, or takes one away from a branch that is late by more than 16 ps. The
 # buffers are tree cells, so the delay follows the tree across corners. The uneven bounds keep a
-# branch from swinging between two rounds, since one buffer is worth about 25 ps.
-proc balance_branches {roots rounds} {
+# branch from swinging between two rounds, since one buffer is worth about 25 ps. A branch named in
+# lead is aimed that many ps ahead of the mean.
+proc balance_branches {roots rounds {lead {}}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -359,6 +360,9 @@ proc balance_branches {roots rounds} {
     set added 0
     dict for {name input} $roots {
       set early [expr {$target - [dict get $means $name]}]
+      if {[dict exists $lead $name]} {
+        set early [expr {$early - [dict get $lead $name]}]
+      }
       set driver [[$input getNet] getFirstOutput]
       if {$early < -16.0 && [string match clock_delay_* [[$driver getInst] getName]]} {
         set delay [$driver getInst]
@@ -385,9 +389,9 @@ proc balance_branches {roots rounds} {
 
 # Trim the port taps to the mean arrival
 # A delay buffer is too coarse for the port registers, so each port tap is resized one step at a
-# time towards the mean of all registers. The tap drives only the root of its subtree, so a step
-# moves its registers by a few picoseconds.
-proc trim_port_taps {taps registers rounds} {
+# time towards the mean of all registers, or that many ps ahead of it for a tap net named in lead.
+# The tap drives only the root of its subtree, so a step moves its registers by a few picoseconds.
+proc trim_port_taps {taps registers rounds {lead {}}} {
   set sizes {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
     BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -399,6 +403,9 @@ proc trim_port_taps {taps registers rounds} {
     foreach net $taps {
       set inst [[$net getFirstOutput] getInst]
       set offset [expr {[lindex [mean_arrival $net] 0] - $target}]
+      if {[dict exists $lead [$net getName]]} {
+        set offset [expr {$offset + [dict get $lead [$net getName]]}]
+      }
       set index [lsearch $sizes [[$inst getMaster] getName]]
       if {$offset > 3.0 && $index > 0} {
         incr index -1

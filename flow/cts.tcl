@@ -116,11 +116,37 @@ dict set branches port_e $east_tap
 
 # Build the stream port branch
 # The registers behind the CDEF pins stand in the middle channel far from the lanes, so they get a
-# tap of their own at the depth of the quadrant taps.
+# tap of their own at the depth of the quadrant taps. A few of them sit 70 um further south beside
+# the logic they feed. On the shared tap they hung on a leaf 65 um from its parent and arrived 20 ps
+# after the others (r07), so every group of them within 30 um of its first register gets a tap.
 set north_net [clock_buffer clock_north $trunk_net $centre_x $centre_y]
-set north_tap [clock_buffer clock_port_n $north_net [mean_x $north_pins] [mean_y $north_pins]]
-move_sinks $north_pins $north_tap
-dict set branches port_n $north_tap
+set reach [ord::microns_to_dbu 30.0]
+set north_x [median [lmap iterm $north_pins {lindex [iterm_location $iterm] 0}]]
+set north_y [median [lmap iterm $north_pins {lindex [iterm_location $iterm] 1}]]
+set north_taps {}
+set rest $north_pins
+while {[llength $rest]} {
+  set group {}
+  set others {}
+  foreach iterm $rest {
+    lassign [iterm_location $iterm] x y
+    if {abs($x - $north_x) + abs($y - $north_y) < $reach} {
+      lappend group $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  set name [expr {[llength $north_taps] ? "port_n_[llength $north_taps]" : "port_n"}]
+  set tap [clock_buffer clock_$name $north_net [mean_x $group] [mean_y $group]]
+  move_sinks $group $tap
+  dict set branches $name $tap
+  lappend north_taps $tap
+  puts "stream port tap $name: [llength $group] registers"
+  set rest $others
+  if {[llength $rest]} {
+    lassign [iterm_location [lindex $rest 0]] north_x north_y
+  }
+}
 
 # Legalize and fix the trunk
 detailed_placement
@@ -163,12 +189,21 @@ foreach inst [lsort -unique [lmap iterm $memory_pins {$iterm getInst}]] {
 dict for {name net} $branches {
   dict set roots $name [clock_input [[$net getFirstOutput] getInst]]
 }
-balance_branches $roots 8
+# The stream port branches are built of delay buffers where the others are built of long trunk
+# wires, whose placement estimate overstates their delay. Routed, they arrived 25 ps later against the
+# mean than estimated (r07), so they are balanced to 25 ps ahead of the mean.
+set lead [dict create]
+set tap_lead [dict create]
+foreach name [dict keys $branches port_n*] {
+  dict set lead $name 25.0
+  dict set tap_lead [[dict get $branches $name] getName] 25.0
+}
+balance_branches $roots 8 $lead
 set all_registers {}
 dict for {name net} $branches {
   lappend all_registers {*}[lindex [clock_subtree $net] 1]
 }
-trim_port_taps [list $west_tap $east_tap $north_tap] $all_registers 6
+trim_port_taps [concat [list $west_tap $east_tap] $north_taps] $all_registers 6 $tap_lead
 estimate_parasitics -placement
 report_branches $branches $memory_pins
 
