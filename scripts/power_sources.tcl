@@ -1,8 +1,10 @@
 # Power feed points for the static drop analysis
 # Writes the [power] sources of the sign-off configuration from the grid's M9 straps. The chip is taken
-# to feed each rail from bumps 50 um apart in both directions, the VSS bumps offset by half a pitch
-# from the VDD bumps. Each bump has a 16 um square pad that joins every M9 strap of its rail below it,
-# so a bump becomes a column of points 2 um apart along each of those straps, within the pad.
+# to feed each rail from bumps 50 um apart in both directions, the VDD bumps 25 um from the die's
+# origin and the VSS bumps offset by half a pitch from them. Each bump has a 16 um square pad that
+# joins every M9 strap of its rail below it, so a bump becomes a column of points 2 um apart along
+# each of those straps, within the pad. A bump on the die's edge is shared with the neighbour, and
+# only the part of its pad over this die feeds it.
 #
 # Usage: openroad -exit -no_init scripts/power_sources.tcl, with POWER_DB (default
 # build/flow/2_5_pdn.odb) and POWER_OUT (default signoff/ostuni_lr.power.toml).
@@ -40,8 +42,8 @@ foreach {name offset} [list VDD [expr {$pitch / 2}] VSS $pitch] {
   # Put points along each strap under each pad
   set points {}
   set bumps 0
-  for {set bump_x $offset} {$bump_x < $die_x} {set bump_x [expr {$bump_x + $pitch}]} {
-    for {set bump_y $offset} {$bump_y < $die_y} {set bump_y [expr {$bump_y + $pitch}]} {
+  for {set bump_x [expr {fmod($offset, $pitch)}]} {$bump_x - $pad / 2 < $die_x} {set bump_x [expr {$bump_x + $pitch}]} {
+    for {set bump_y [expr {fmod($offset, $pitch)}]} {$bump_y - $pad / 2 < $die_y} {set bump_y [expr {$bump_y + $pitch}]} {
       set joined 0
       foreach strap $straps {
         lassign $strap x width y0 y1
