@@ -82,11 +82,11 @@ something follows the table.
      - 17,821 (sign-off cell area)
      - ``r07_routed.rst``
    * - r08
-     - global route (sixth attempt; five stopped)
-     - +3.7
+     - GDS (sixth attempt; five stopped at global route)
+     - +4.5 (extracted, after 10 SLVT swaps; -1.7 before)
      - 0
-     - +14.7
+     - +3.7
      - 0 (after 5 extra passes)
-     - not run
+     - 0 router markers; sign-off drc not run
      - about 16,100 (placement)
      - ``r08_grid_clock_rtl.rst``

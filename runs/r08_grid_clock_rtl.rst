@@ -3,9 +3,9 @@ r08: narrow M9 grid, bump pads, clock fixes, RTL without redundant registers
 
 The run took the r07 sign-off misses in turn: the grid's M7 pads, the IR drop, the clock-pin slew,
 the stream port skew and the RTL-against-netlist mismatch. It ran from synthesis on commit 2dee7e6
-(RTL) with the stages of commits 28321e7 to 5df6c10, 8 threads throughout. Detailed routing
-started on the sixth attempt's global routes as the session ended and did not finish, so no
-sign-off check ran on r08.
+(RTL) with the stages of commits 28321e7 to 5df6c10, 8 threads throughout. The sixth attempt's
+global routes were routed in detail, repaired by the ECO stage of commit 3548a9b (see below) and
+streamed, and part of the sign-off ran on that GDS.
 
 ::
 
@@ -16,6 +16,9 @@ sign-off check ran on r08.
    global route       attempts three to five: no overflow after 5 extra passes, then EST-0104
                       after the port trim; sixth attempt, trim taken out (102ef0f): no overflow,
                       none after repair, setup +3.7 ps at SS, hold +14.7 ps; 5_1_grt.odb written
+   detailed route     0 violations after the passes, 4,700 s, 41.4 GB peak
+   extracted          setup -1.7 ps at SS (2 endpoints), hold +3.7 ps at FF
+   ECO                resizer stopped (RSZ-0074); SLVT swap of 10 cells: setup +4.5 ps, hold +3.7 ps
 
 Grid and feed points
 --------------------
@@ -78,8 +81,57 @@ offset (``rtl/lr_sgr_gain.sv``, line 117). It shifts B by 8 before a 12-bit roun
 about 4 samples in a million; no short top-level run reaches it, and the lane unit bench, which
 does, is not part of the mutants check. It has no better test yet.
 
+Routed results
+--------------
+
+The ECO stage's resizer stopped on the routed database with RSZ-0074: with the incremental global
+router started, it could not rebuild a 13-pin net from its guides, and without the router it
+crashed. This was the first routed run that needed a repair at all. The stage now swaps the
+non-register cells of the failing setup paths to SLVT, which shares their layout, so neither the
+wires nor the extraction change. Ten cells took setup from -1.7 to +4.5 ps.
+
+``signoff run --only clocks,slack,power,ir`` on the r08 GDS (commit ad0bbf8's feed points, with the
+edge bumps):
+
+::
+
+   slack     pass   setup +4.5 ps, hold +3.7 ps, both modes
+   power     pass   109.8 mW on the workload
+   clocks    pass   port skew and clock slew within sign-off's limits (the r07 misses are gone)
+   ir        open   VDD 2.595% (18.2 mV at u_window0), VSS 2.429% (17.0 mV at u_window3)
+
+The project's clock report on the r08 layout at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r07
+     - r08
+     - Limit
+   * - Insertion delay
+     - 327.4 ps
+     - 322.2 ps
+     - 350
+   * - Skew
+     - 81.1 ps
+     - 79.0 ps
+     - 80
+   * - West against east
+     - 5.3 ps
+     - 5.1 ps
+     - 25
+   * - Port register against the mean
+     - 54.0 ps
+     - 47.5 ps
+     - 20
+
+The worst port register is again ``u_feed.u_input.head_beat[10]``, one of four stream port registers
+70 um south of the rest. The rtl check passes on the r08 tree-stage netlist (``--only rtl``), so the
+RTL of 2dee7e6 is the frozen RTL.
+
 Not run
 -------
 
-Detailed routing, the ECO stage, fill and GDS on r08; the complete sign-off run; the project's clock
-report, scan shift simulation, SLVT share, hand-off views and abutment check on an r08 layout.
+drc, lvs and the function and logic checks on the r08 GDS; the project's scan shift simulation, SLVT
+share, hand-off views and abutment check on an r08 layout. Run r09 carries the next fixes.
