@@ -252,9 +252,11 @@ registers. SRAM clock pins are taken off before the tree is built and joined to 
 Leaves take at most 40 registers within 40 um, and a leaf left with more registers by the leaf
 refinement is split in two, to keep clock-pin slew under the 60 ps that sign-off allows at TT.
 The tree stage brings each branch to the mean arrival with delay buffers on placement parasitics;
-a memory branch's delay buffers stand at the memory end. Note that the placement estimate misjudges
-the long feeds of the port taps: the stream port registers arrived 54 ps after the mean once routed
-(r07), where the tree stage had them 8 ps late.
+a memory branch's delay buffers stand at the memory end. The stream port registers get one tap for
+each group within 30 um, since a few of them stand 70 um south of the rest. Note that the placement
+estimate overstates the delay of long trunk wires, but not of the delay buffers that make up the
+stream port branches: those registers arrived 34 ps after the mean once routed (r07), where the tree
+stage had them 9 ps late. Their taps are therefore balanced to 25 ps ahead of the mean.
 Targets: 300 ps insertion at SS (limit 350), 60 ps skew (limit 80), 20 ps between west and east port
 registers (limit 25), and port registers within 20 ps of the mean arrival.
 
@@ -263,7 +265,9 @@ Power grid and layers
 
 Signals use M1 to M6. M7 carries no signal and no strap, so the chip can route over the array. The grid
 has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps on top; M6 joins M9 through via stacks whose
-only M7 and M8 metal is their landing pads. M5 straps cross the macros' M4 supply pins.
+only M7 and M8 metal is their landing pads. M5 straps cross the macros' M4 supply pins. Over each
+window macro, which is only 8.4 um wide, a macro grid adds M5 straps 1.08 um apart for each rail,
+joined to every M4 supply pin below and to the core grid's M6 straps above.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +291,7 @@ only M7 and M8 metal is their landing pads. M5 straps cross the macros' M4 suppl
    * - M9
      - vertical
      - 0.6
-     - 5.4
+     - 2.7
 
 A stack's M7 pad is as wide as the M9 strap above it, and M7 may be at most 0.64 um wide, so the M9 straps
 are narrow and close rather than wide. M8 straps lie in the gaps between the M6 pairs, 1 um or more from
@@ -296,8 +300,12 @@ the stacks' M8 pads, which sets their width.
 The macros are taken at 3 mW for each single-port and 2 mW for each two-port macro, and the static drop
 is held to 2% on each rail at the typical corner. Note that sign-off adds these figures to the power of
 the macros' own Liberty views, so a window macro counts about 7.5 mW and a stripe macro about 5.8 mW.
-The drop analysis assumes chip bumps 50 um apart in both directions for each rail, the VSS bumps offset
-by half a pitch, each with a 16 um square pad joined to every M9 strap of its rail below it. Each pad
-becomes a column of feed points 2 um apart along those straps (``signoff/ostuni_lr.power.toml``,
-written by ``scripts/power_sources.tcl`` from the grid). The bump pitch and pad size are this
-project's assumptions; the requirements do not give the chip's bumps.
+The drop analysis assumes chip bumps 50 um apart in both directions for each rail, the VDD bumps 25 um
+from the die's origin and the VSS bumps offset by half a pitch from them, each with a 16 um square pad
+joined to every M9 strap of its rail below it. Each pad becomes a column of feed points 2 um apart along
+those straps (``signoff/ostuni_lr.power.toml``, written by ``scripts/power_sources.tcl`` from the grid).
+A bump on the die's edge, such as the VSS column on the west edge, is shared with the neighbour and
+feeds only the straps under the part of its pad over this die. The bump pitch, pad size and alignment
+are this project's assumptions; the requirements do not give the chip's bumps. Note that the die is not
+a whole number of bump pitches wide, so the eight instances of a row sit at different offsets to the
+chip's bumps, and only this one alignment is analysed.
