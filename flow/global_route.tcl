@@ -37,7 +37,7 @@ set trunk_nets 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[string match clock_*_net $name] && ![string match clock_stray_* $name] && ![string match clock_split_* $name]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    assign_ndr -ndr clock_trunk -net $name
     incr trunk_nets
   }
 }
