@@ -209,15 +209,15 @@ Floorplan
 ---------
 
 The die is sized from the synthesized cell area and the macro area at 54% utilization, about 1.5 times as
-tall as wide; the first outline joins the limits at RTL freeze.
+tall as wide. The outline of the frozen RTL is the one to join the limits.
 
-The plan estimated about 50,000 cells. The design synthesizes to about 131,000 cells (25,100 um2 with the
-macros, run r03), because the two lanes' arithmetic and its pipeline registers alone take about 44,000
-cells and the design holds about 14,600 flip-flops. The planned size is corrected to that figure, which
-stays below the limit of 1.5 times 100,000 synthesized cells. From it the core is
-``sqrt(25,100 / 0.54 / 1.5)`` by 1.5 times that, rounded up to the row and track grid: 176.8 by 266.8 um
-in a die of 179.0 by 268.9 um, instead of the plan's first outline of 146 by 219 um. The extra width gives
-the stripe-store channels 25.5 um where the plan had 15.
+The plan estimated about 50,000 cells. The design synthesizes to about 125,000 cells (24,670 um2 with the
+macros, RTL of the freeze), because the two lanes' arithmetic and its pipeline registers alone take about
+44,000 cells and the design holds about 14,600 flip-flops. The planned size is corrected to that figure,
+which stays below the limit of 1.5 times 100,000 synthesized cells. From it the core is
+``sqrt(24,670 / 0.54 / 1.5)`` by 1.5 times that, rounded up to the row and track grid: 174.6 by 262.4 um
+in a die of 176.7 by 264.6 um, instead of the plan's first outline of 146 by 219 um. The extra width gives
+the stripe-store channels about 25 um where the plan had 15.
 
 ::
 
