@@ -1,9 +1,10 @@
 # Timing ECO on the routed database
-# Reads the routed design with its extracted wires at both corners and, where setup at SS or hold at FF
-# misses, repairs it in place: cells already in the design are locked, so that only new and resized
-# cells move; the wires of every net on a new, resized or moved cell are taken out; and the router
-# builds those nets again from incremental global routes. A design that meets both is passed on as it
-# is. The result is 5_3_eco.odb with its extraction.
+# Reads the routed design with its extracted wires at both corners. A setup miss at SS is first
+# repaired by swapping cells for faster ones of the same footprint, which keeps every pin and wire in
+# place. What is left, and any hold miss at FF, is repaired in place: cells already in the design are
+# locked, so that only new and resized cells move; the wires of every net on a new, resized or moved
+# cell are taken out; and the router builds those nets again from incremental global routes. A design
+# that meets both is passed on as it is. The result is 5_3_eco.odb with its extraction.
 source build/flow/platform.tcl
 source flow/corners.tcl
 source flow/routed.tcl
@@ -25,8 +26,42 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
   -digits 1 > $reports/eco_before_hold.rpt
 
+# Swap the cells of the failing setup paths to the fastest flavour
+# The three flavours of a cell share one layout, so a swap keeps every pin and wire in place and the
+# extraction stays valid. Registers keep their flavour, so that no launch gets faster for hold. The resizer cannot do this on extracted wires alone: with the incremental
+# global router started it stops on nets whose guides it cannot rebuild (RSZ-0074), and without it
+# it crashed (r08).
+proc swap_setup_paths {rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set swapped 0
+    foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max 0] {
+      foreach point [get_property $end points] {
+        set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+        if {[[$inst getMaster] isSequential]} continue
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
+        set master [[ord::get_db] findMaster ${stem}SL]
+        if {$master == "NULL"} continue
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "swap round %d: %d cells to SLVT, setup %.1f ps" $round $swapped $slack]
+    if {!$swapped || $slack >= 0} break
+  }
+}
+
+if {$setup_slack < 0} {
+  swap_setup_paths 5
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "after the swaps: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+}
+
 if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "no repair needed"
+  puts "no rerouting repair needed"
   write_db $back_end/5_3_eco.odb
   file copy -force $back_end/5_2_route.spef $back_end/5_3_eco.spef
 } else {
