@@ -58,12 +58,24 @@ proc clock_pins_of {pins} {
   }
   return [lsort -unique $found]
 }
+# The scan ports carry nothing in the functional mode and are timed in the shift mode at a tenth of the
+# clock rate, so only that mode counts their registers.
 set quiet {clk rst_n wb_id* scan_en test_mode}
+if {$mode ne "shift"} {
+  lappend quiet scan_in* scan_out*
+}
 set inputs {}
 set outputs {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[lsearch -glob $quiet $name] >= 0 || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set static 0
+  foreach pattern $quiet {
+    if {[string match $pattern $name]} {
+      set static 1
+    }
+  }
+  if {$static} continue
   if {[$bterm getIoType] == "INPUT"} {
     lappend inputs $name
   } else {
