@@ -309,3 +309,11 @@ feeds only the straps under the part of its pad over this die. The bump pitch, p
 are this project's assumptions; the requirements do not give the chip's bumps. Note that the die is not
 a whole number of bump pitches wide, so the eight instances of a row sit at different offsets to the
 chip's bumps, and only this one alignment is analysed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2dee7e6``: the files in ``rtl/`` and the memory model in ``sim/`` are those
+of that commit. Sign-off's rtl check matches a netlist of it to the RTL (r08), and every later run is
+built from it. After the freeze an RTL change needs a reason from a report, a review or a failing test,
+and the die outline of this RTL (176.7 by 264.6 um) is the one to join the limits.
