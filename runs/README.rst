@@ -90,3 +90,12 @@ something follows the table.
      - 0 router markers; sign-off drc not run
      - about 16,100 (placement)
      - ``r08_grid_clock_rtl.rst``
+   * - r09
+     - GDS, complete sign-off
+     - +1.3 (extracted, SS; sign-off slack)
+     - 0
+     - +4.1
+     - 0 (after 1 extra pass)
+     - 0 router markers; sign-off drc passes
+     - 17,367 (sign-off cell area)
+     - ``r09_stream_taps_grid.rst``
