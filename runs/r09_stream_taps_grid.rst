@@ -4,8 +4,8 @@ r09: stream port taps, denser M9, window macro straps
 Run r09 took the three misses that r08 left: the stream port registers against the mean arrival,
 and the drop on both rails at the window macros. It ran on the frozen RTL of 2dee7e6 from the power
 grid stage on, with the stages of commits 0f6e02d (clock tree), 4922b7d (grid and its feed points)
-and 3548a9b (ECO), 8 threads throughout, and sign-off ran at commit f4eda22. Synthesis and placement are those of r08, since
-neither input changed.
+and 3548a9b (ECO), 8 threads throughout, and sign-off ran at commit f4eda22. Synthesis and placement
+are those of r08, since neither input changed.
 
 ::
 
