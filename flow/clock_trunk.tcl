@@ -123,6 +123,21 @@ proc nearest_net {iterm nets} {
   return [list $best $best_distance]
 }
 
+# Split pins into those within a Manhattan distance of a place and the others
+proc split_near {iterms x y reach} {
+  set near {}
+  set far {}
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] pin_x pin_y
+    if {abs($pin_x - $x) + abs($pin_y - $y) < $reach} {
+      lappend near $iterm
+    } else {
+      lappend far $iterm
+    }
+  }
+  return [list $near $far]
+}
+
 # Centre an instance on a place in database units
 proc place_at {inst x y} {
   set master [$inst getMaster]
@@ -274,18 +289,8 @@ proc refine_leaves {root_net} {
 
     # Give each group of stray registers a leaf beside the nearest one
     while {[llength $strays]} {
-      set group {}
-      set rest {}
       lassign [iterm_location [lindex $strays 0]] x y
-      foreach iterm $strays {
-        lassign [iterm_location $iterm] sink_x sink_y
-        if {abs($sink_x - $x) + abs($sink_y - $y) < $reach} {
-          lappend group $iterm
-        } else {
-          lappend rest $iterm
-        }
-      }
-      set strays $rest
+      lassign [split_near $strays $x $y $reach] group strays
       set driver [[[lindex [nearest_net [lindex $group 0] $leaves] 0] getFirstOutput] getInst]
       set parent [[$driver findITerm A] getNet]
       set name clock_stray_[llength $leaves]_[$root_net getId]
@@ -389,7 +394,7 @@ proc balance_branches {roots rounds {lead {}}} {
 
 # Trim the port taps to the mean arrival
 # A delay buffer is too coarse for the port registers, so each port tap is resized one step at a
-# time towards the mean of all registers, or that many ps ahead of it for a tap net named in lead.
+# time towards the mean of all registers, or that many ps ahead of it for a branch named in lead.
 # The tap drives only the root of its subtree, so a step moves its registers by a few picoseconds.
 proc trim_port_taps {taps registers rounds {lead {}}} {
   set sizes {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
@@ -400,11 +405,11 @@ proc trim_port_taps {taps registers rounds {lead {}}} {
     set times [lmap iterm $registers {clock_arrival $iterm}]
     set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set changed 0
-    foreach net $taps {
+    dict for {name net} $taps {
       set inst [[$net getFirstOutput] getInst]
       set offset [expr {[lindex [mean_arrival $net] 0] - $target}]
-      if {[dict exists $lead [$net getName]]} {
-        set offset [expr {$offset + [dict get $lead [$net getName]]}]
+      if {[dict exists $lead $name]} {
+        set offset [expr {$offset + [dict get $lead $name]}]
       }
       set index [lsearch $sizes [[$inst getMaster] getName]]
       if {$offset > 3.0 && $index > 0} {

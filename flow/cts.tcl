@@ -123,26 +123,16 @@ set north_net [clock_buffer clock_north $trunk_net $centre_x $centre_y]
 set reach [ord::microns_to_dbu 30.0]
 set north_x [median [lmap iterm $north_pins {lindex [iterm_location $iterm] 0}]]
 set north_y [median [lmap iterm $north_pins {lindex [iterm_location $iterm] 1}]]
-set north_taps {}
 set rest $north_pins
+set count 0
 while {[llength $rest]} {
-  set group {}
-  set others {}
-  foreach iterm $rest {
-    lassign [iterm_location $iterm] x y
-    if {abs($x - $north_x) + abs($y - $north_y) < $reach} {
-      lappend group $iterm
-    } else {
-      lappend others $iterm
-    }
-  }
-  set name [expr {[llength $north_taps] ? "port_n_[llength $north_taps]" : "port_n"}]
+  lassign [split_near $rest $north_x $north_y $reach] group rest
+  set name [expr {$count ? "port_n_$count" : "port_n"}]
   set tap [clock_buffer clock_$name $north_net [mean_x $group] [mean_y $group]]
   move_sinks $group $tap
   dict set branches $name $tap
-  lappend north_taps $tap
   puts "stream port tap $name: [llength $group] registers"
-  set rest $others
+  incr count
   if {[llength $rest]} {
     lassign [iterm_location [lindex $rest 0]] north_x north_y
   }
@@ -193,17 +183,15 @@ dict for {name net} $branches {
 # wires, whose placement estimate overstates their delay. Routed, they arrived 25 ps later against the
 # mean than estimated (r07), so they are balanced to 25 ps ahead of the mean.
 set lead [dict create]
-set tap_lead [dict create]
 foreach name [dict keys $branches port_n*] {
   dict set lead $name 25.0
-  dict set tap_lead [[dict get $branches $name] getName] 25.0
 }
 balance_branches $roots 8 $lead
 set all_registers {}
 dict for {name net} $branches {
   lappend all_registers {*}[lindex [clock_subtree $net] 1]
 }
-trim_port_taps [concat [list $west_tap $east_tap] $north_taps] $all_registers 6 $tap_lead
+trim_port_taps [dict filter $branches key port_*] $all_registers 6 $lead
 estimate_parasitics -placement
 report_branches $branches $memory_pins
 

@@ -28,9 +28,9 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -field
 
 # Swap the cells of the failing setup paths to the fastest flavour
 # The three flavours of a cell share one layout, so a swap keeps every pin and wire in place and the
-# extraction stays valid. Registers keep their flavour, so that no launch gets faster for hold. The resizer cannot do this on extracted wires alone: with the incremental
-# global router started it stops on nets whose guides it cannot rebuild (RSZ-0074), and without it
-# it crashed (r08).
+# extraction stays valid. Registers keep their flavour, so that no launch gets faster for hold. The
+# resizer cannot do this on extracted wires alone: with the incremental global router started it
+# stops on nets whose guides it cannot rebuild (RSZ-0074), and without it it crashed (r08).
 proc swap_setup_paths {rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set swapped 0

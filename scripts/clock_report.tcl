@@ -73,6 +73,7 @@ foreach bterm [$block getBTerms] {
   foreach pattern $quiet {
     if {[string match $pattern $name]} {
       set static 1
+      break
     }
   }
   if {$static} continue

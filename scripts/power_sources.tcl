@@ -42,8 +42,9 @@ foreach {name offset} [list VDD [expr {$pitch / 2}] VSS $pitch] {
   # Put points along each strap under each pad
   set points {}
   set bumps 0
-  for {set bump_x [expr {fmod($offset, $pitch)}]} {$bump_x - $pad / 2 < $die_x} {set bump_x [expr {$bump_x + $pitch}]} {
-    for {set bump_y [expr {fmod($offset, $pitch)}]} {$bump_y - $pad / 2 < $die_y} {set bump_y [expr {$bump_y + $pitch}]} {
+  set first [expr {fmod($offset, $pitch)}]
+  for {set bump_x $first} {$bump_x - $pad / 2 < $die_x} {set bump_x [expr {$bump_x + $pitch}]} {
+    for {set bump_y $first} {$bump_y - $pad / 2 < $die_y} {set bump_y [expr {$bump_y + $pitch}]} {
       set joined 0
       foreach strap $straps {
         lassign $strap x width y0 y1
