@@ -20,7 +20,8 @@ design of r04.
 RTL of commit `2dee7e6`, built by the stages of commit `f4eda22`, and the complete `signoff run
 signoff/ostuni_lr.toml` on its GDS in both modes, `func` and `shift`, whose figures are in
 `runs/signoff.csv`. The clock report and the other own checks are the project's scripts on the same
-layout. `signoff/pending` is empty.
+layout. `signoff/pending` is empty. The later commit `08de90e` only restructures the tree stage's
+scripts; rerun on the r09 placement, the tree stage printed the same taps, branch arrivals and slack.
 
 The RTL is frozen at commit `2dee7e6` (see the specification). An RTL change now needs a reason from
 a report, a review or a failing test.
