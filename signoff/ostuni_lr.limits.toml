@@ -50,3 +50,8 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_lane_rate_permille"
 min = 800
+
+# Outline of the frozen RTL at 54% starting utilization, 176.742 by 264.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 46766
