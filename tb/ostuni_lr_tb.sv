@@ -31,6 +31,11 @@ module ostuni_lr_tb;
   localparam int QUIET_CYCLES = 200;
   localparam int DRAIN_CYCLES = 300;
 
+  // The engine needs every bus beat on wb_out at most three cycles after it is on wb_in
+  localparam int BUS_LATENCY_LIMIT = 3;
+  localparam int MARKER_FIRST = 20;
+  localparam int MARKER_INTERVAL = 500;
+
   // Give the clock its level at declaration, so that no edge falls at time zero
   logic clk = 1'b0;
   logic rst_n;
@@ -141,6 +146,12 @@ module ostuni_lr_tb;
   int idle_edges;
   int figure_start_cycle;
   int figure_end_cycle;
+  int marker_due;
+  int marker_edge;
+  logic [287:0] marker_beat;
+  bit marker_seen;
+  int markers_measured;
+  int bus_latency;
   realtime figure_start_time;
   realtime figure_end_time;
 
@@ -162,6 +173,14 @@ module ostuni_lr_tb;
       return;
     end
     finished = 1;
+    if (markers_measured == 0) begin
+      error_count++;
+      $display("BENCH FAIL no bus marker reached wb_out in %0d cycles", cycle);
+    end else begin
+      $display("FIGURE bus_latency_cycles %0d", bus_latency);
+      $display("bus latency %0d cycles on %0d markers, limit %0d", bus_latency, markers_measured,
+               BUS_LATENCY_LIMIT);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -657,6 +676,28 @@ module ostuni_lr_tb;
     bus_history[1] = bus_history[0];
     bus_history[0] = wb_in;
 
+    // Time the bus marker from the edge that samples it on wb_in
+    // The marker is a full beat in another instance's slot, so it must pass unchanged, and exactly once.
+    if (marker_edge >= 0 && cycle >= marker_edge) begin
+      if (wb_out == marker_beat) begin
+        if (marker_seen) begin
+          fail("bus marker on wb_out for more than one cycle");
+        end else if (markers_measured > 0 && cycle - marker_edge != bus_latency) begin
+          fail($sformatf("bus marker took %0d cycles, earlier markers %0d", cycle - marker_edge, bus_latency));
+        end
+        marker_seen = 1;
+        bus_latency = cycle - marker_edge;
+        markers_measured++;
+      end
+      if (cycle - marker_edge == BUS_LATENCY_LIMIT) begin
+        if (!marker_seen) begin
+          fail($sformatf("bus marker sampled at edge %0d not on wb_out within %0d cycles", marker_edge,
+                         BUS_LATENCY_LIMIT));
+        end
+        marker_edge = -1;
+      end
+    end
+
     // Take a stream beat
     source_taken = cdef_valid && cdef_ready;
     if (source_taken) begin
@@ -727,6 +768,17 @@ module ostuni_lr_tb;
       ENGINE_NO_SLOT: bus_beat[30:28] = slot == wb_id ? slot + 3'd1 : slot;
       default: bus_beat[31] = slot == wb_id ? 1'b0 : bus_beat[31];
     endcase
+
+    // Send a full marker beat in another instance's slot
+    if (cycle >= marker_due && marker_edge < 0 && bus_beat[30:28] != wb_id) begin
+      bus_beat[31] = 1'b1;
+      bus_beat[287:256] = 32'h5a5a_a5a5;
+      bus_beat[255:224] = 32'(cycle);
+      marker_beat = bus_beat;
+      marker_edge = cycle + 1;
+      marker_seen = 0;
+      marker_due = cycle + MARKER_INTERVAL;
+    end
     wb_in = bus_beat;
   end
 
@@ -1157,6 +1209,12 @@ module ostuni_lr_tb;
     engine_phase = random_below(8);
     bus_history[0] = '0;
     bus_history[1] = '0;
+    marker_due = MARKER_FIRST;
+    marker_edge = -1;
+    marker_beat = '0;
+    marker_seen = 0;
+    markers_measured = 0;
+    bus_latency = -1;
     release_edges = 0;
     release_edges_before = 0;
     reset_edges = 0;
