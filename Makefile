@@ -190,7 +190,7 @@ ci: test-model test-units signoff-function flow-ci early check-floorplan check-p
 CTS := build/cts
 VIEWS := build/handoff/views
 
-.PHONY: cts global_route route eco finish views signoff own-checks
+.PHONY: cts global_route route eco finish views image-final signoff own-checks
 
 cts: $(CTS)/4_cts.odb
 global_route: $(CTS)/5_1_grt.odb
@@ -228,6 +228,14 @@ $(STAMPS)/finish: $(CTS)/5_3_eco.odb FORCE
 
 $(CTS)/6_final.gds: $(STAMPS)/finish
 	$(call run_stage,finish)
+
+# Final layout picture
+image-final: $(CTS)/reports/layout.png
+
+$(CTS)/reports/layout.png: $(CTS)/6_final.gds flow/image.tcl flow/image.py
+	@mkdir -p $(CTS)/reports
+	IMAGE_DB=$(CTS)/6_final.odb IMAGE_SHAPES=$(CTS)/reports/layout_shapes.txt $(OPENROAD) flow/image.tcl
+	$(PYTHON_EXE) flow/image.py $(CTS)/reports/layout_shapes.txt $@ final
 
 # Hand-off views, one corner a session
 views: $(CTS)/6_final.gds

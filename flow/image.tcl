@@ -1,25 +1,73 @@
-# Shapes for the layout picture
-read_db build/flow/3_2_place.odb
+# Shapes for the layout pictures
+set database [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "build/flow/3_2_place.odb"}]
+set shapes [expr {[info exists ::env(IMAGE_SHAPES)] ? $::env(IMAGE_SHAPES) : "build/flow/reports/place_shapes.txt"}]
+read_db $database
 set block [ord::get_db_block]
-set out [open build/flow/reports/place_shapes.txt w]
+file mkdir [file dirname $shapes]
+set out [open $shapes w]
 
 # Write a box line
 proc put_box {out kind box} {
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
+# Find the register behind a chain of buffers
+# Repair puts buffers between a port and its register, so the walk follows buffer and inverter
+# chains from the port net until it meets a sequential cell.
+proc port_registers {net direction} {
+  set found {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set want [expr {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {!$want} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach other [$inst getITerms] {
+          set next [expr {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]}]
+          if {$next && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Die and core
 put_box $out die [$block getDieArea]
 put_box $out core [$block getCoreArea]
 
+# Bus port registers
+set bus_ports [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^wb_(in|out)\[} [$bterm getName] -> direction]} continue
+  if {[$bterm getNet] eq "NULL"} continue
+  foreach inst [port_registers [$bterm getNet] $direction] {
+    dict set bus_ports [$inst getName] 1
+  }
+}
+puts "bus port registers: [dict size $bus_ports]"
+
 # Instances by kind
+# The buffers that flow/clock_trunk.tcl places are all named clock_*.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+    continue
   } elseif {[string match TAPCELL* $name]} {
     set kind tap
+  } elseif {[dict exists $bus_ports [$inst getName]]} {
+    set kind port
+  } elseif {[string match clock_* [$inst getName]]} {
+    set kind clock
   } elseif {[$master isSequential]} {
     set kind flop
   } elseif {[string match ICG* $name]} {
@@ -32,15 +80,45 @@ foreach inst [$block getInsts] {
   put_box $out $kind [$inst getBBox]
 }
 
+# Clock trunk and the branches of flow/clock_trunk.tcl, driver to load
+# The lines join the centres of the clock pin and of the buffers named clock_*, so they show the
+# topology of the trunk, the H-tree and the memory feeds, not the routed wires.
+proc centre {box} {
+  return "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+}
+foreach net [$block getNets] {
+  set driver ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "clk"} {
+      set driver [centre [[lindex [$bterm getBPins] 0] getBBox]]
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match clock_* [$inst getName]]} continue
+    if {[$iterm isOutputSignal]} {
+      set driver [centre [$inst getBBox]]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [centre [$inst getBBox]]
+    }
+  }
+  if {$driver eq ""} continue
+  foreach load $loads {
+    puts $out "trunk $driver $load"
+  }
+}
+
 # Signal pins
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   foreach bpin [$bterm getBPins] {
-    put_box $out pin [$bpin getBBox]
+    set kind [expr {[regexp {^wb_(in|out)\[} [$bterm getName]] ? "bus_pin" : "pin"}]
+    put_box $out $kind [$bpin getBBox]
   }
 }
 
 close $out
-puts "wrote build/flow/reports/place_shapes.txt"
+puts "wrote $shapes"
