@@ -172,6 +172,41 @@ cycles, 0.83 samples per cycle per lane; the requirement is at least 0.80 across
 row (a header and 32 data beats) and 114 rows a segment, 3,762 beats, which the window absorbs during the
 chroma rows. The bus offers 450 slots a segment at eight instances and the segment needs 384.
 
+Lane count
+~~~~~~~~~~
+
+The block has two lanes. The lane count was not compared by synthesis, because no one-lane variant was
+built, so the size that one lane would save is not measured beyond the estimate under Floorplan (the
+two lanes' arithmetic and pipeline registers take about 44,000 cells). The two-lane design synthesizes
+to 124,823 cells, with 15,122 um2 of standard cells beside 9,550 um2 of macros (r09, the synthesis of
+the frozen RTL). The reason for two lanes lies in the engine: eight two-lane instances carry the two 8K
+streams, and one lane would need sixteen instances.
+
+An 8K frame in 4:2:0 has 7,680 by 4,320 luma samples and half as many chroma samples again, 49,766,400
+samples. The required rate of 0.8 samples per cycle per lane is sustained across a superblock row and
+already counts the stripe and segment overlap (68 physical rows and a flush row for 64 output rows,
+70 input columns for 64 output columns), so it is compared with output samples directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Samples per second
+   * - Two streams of 8K at 120 fps, 10-bit 4:2:0
+     - 11.94 G (2 x 120 x 49,766,400)
+   * - Need of each of eight instances
+     - 1.49 G
+   * - Two lanes at 0.8 samples per cycle at 1.0 GHz
+     - 1.60 G (1.66 G at the measured 0.829, r09 bench)
+   * - One lane at 0.8 samples per cycle at 1.0 GHz
+     - 0.80 G
+
+Two lanes therefore carry each instance's 1.49 G at 93% of the required rate, and each band of an 8K frame is
+7,680 / 8 = 960 columns, inside the 1,024-column limit. One lane would need 11.94 / 0.80 = 14.9
+instances, so fifteen loaded to 99.5% of the required rate. A 3-bit slot serves eight instances on one
+bus, so the engine would take sixteen one-lane instances, in two rows of eight with a bus each, against
+the one row of eight that the requirements plan.
+
 Clocks, resets and modes
 ------------------------
 
