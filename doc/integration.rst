@@ -1,0 +1,409 @@
+Ostuni-LR integration
+=====================
+
+Ostuni-LR (``ostuni_lr``) is one flat ASAP7 macro that applies AV1 loop restoration to one vertical band
+of a frame at 1.0 GHz. You place eight instances in a row, abutted west to east. The write-back bus
+enters each instance on its west edge and leaves on its east edge, so neighbouring instances meet pin
+to pin and the bus needs no routing between them. The ports and protocols are in the interface document.
+Every figure here comes from the signed-off run r09.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (r09)
+   * - Die
+     - 176.742 x 264.600 um (46,766 um2)
+   * - Core
+     - 174.582 x 262.440 um, 1.08 um inside the die on every side
+   * - Orientation
+     - R0 for every instance. The abstract declares no symmetry, and a mirrored instance would put
+       ``wb_out`` on its west edge.
+   * - Pitch of the row
+     - 176.742 um in x, the die width, with every instance at the same y
+   * - Row of eight
+     - 1,413.936 x 264.600 um
+
+Place instance ``k`` (0 at the west end) with its origin at ``(X0 + 176.742 k, Y0)``. The west edge of
+one instance then coincides with the east edge of its western neighbour.
+
+Pins
+----
+
+Every signal pin lies on a die edge, as a minimum-width rectangle that reaches 0.072 to 0.096 um into
+the die. The full list, with every position, is ``ostuni_lr.pins`` in the views.
+
+West and east edges
+~~~~~~~~~~~~~~~~~~~
+
+``wb_in[i]`` on the west edge and ``wb_out[i]`` on the east edge sit at exactly the same height and on
+the same layer, so the east pin of one instance touches the west pin of the next. You route only
+``wb_in`` of the westmost instance and ``wb_out`` of the eastmost one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Layer
+     - Centre height from the die's south edge (um, r09)
+   * - Even bits, ``i = 2k``
+     - M4
+     - 7.980 + 0.384 k (7.980 for bit 0, 62.892 for bit 286)
+   * - Odd bits, ``i = 2k + 1``
+     - M6
+     - 8.208 + 0.384 k (8.208 for bit 1, 63.120 for bit 287)
+
+The band from 7.98 to 63.12 um holds all 288 bits on each edge. The pass-through registers stand
+within a few microns of these pins, so each hop between instances is register to register.
+
+North edge
+~~~~~~~~~~
+
+The CDEF stream enters on M5 over the channel between the third and fourth stripe-store macros from
+the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, west to east
+     - Layer
+     - Centre from the die's west edge (um, r09)
+   * - ``cdef_data[0]`` to ``cdef_data[31]``
+     - M5
+     - 85.116 + 0.192 i (91.068 for bit 31)
+   * - ``cdef_valid``, ``cdef_last``, ``cdef_ready``
+     - M5
+     - 91.260, 91.452, 91.644
+
+South edge
+~~~~~~~~~~
+
+All south pins are on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Centre from the die's west edge (um, r09)
+     - Note
+   * - ``clk``
+     - 2.988
+     - South-west corner, start of the clock trunk
+   * - ``rst_n``
+     - 6.012
+     - Asynchronous reset, active low
+   * - ``test_mode``
+     - 7.020
+     - Low in functional mode
+   * - ``scan_en``
+     - 7.980
+     - Low in functional mode
+   * - ``lr_error``
+     - 8.988
+     - Sticky protocol error, output
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - 19.212 (``scan_in[0]``) to 157.548 (``scan_out[15]``), a pair about every 9.17 um
+     - ``scan_out[k]`` stands 0.768 um east of ``scan_in[k]``
+   * - ``wb_id[0]``, ``wb_id[1]``, ``wb_id[2]``
+     - 170.748, 171.756, 172.764
+     - Slot strap, near the south-east corner
+
+Power
+-----
+
+The block's supply pins are ``VDD`` and ``VSS`` on M9 only. The grid inside uses M1 and M2 rails, M5
+and M6 straps, and M8 and M9 straps on top. The straps of the top two layers stop short of the die
+edges, so the grids of neighbouring instances do not join, and you feed each instance from above
+through its own M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Centre lines (um, r09)
+     - Straps
+   * - M8
+     - horizontal
+     - 1.4
+     - 10.8
+     - VSS at y = 3.929 + 10.8 n, VDD at y = 9.329 + 10.8 n
+     - 25 VSS, 24 VDD
+   * - M9
+     - vertical
+     - 0.6
+     - 2.7
+     - VSS at x = 2.080 + 2.7 n, VDD at x = 3.430 + 2.7 n
+     - 65 VSS, 64 VDD
+
+The M9 straps run from y = 1.071 um to 263.829 um (VSS) and 263.529 um (VDD). The M8 straps run from
+x = 1.780 to 175.180 um (VSS) and 3.130 to 173.830 um (VDD). The settings are those of
+``flow/pdn.tcl``, whose offsets (2.849 um on M8, 1.0 um on M9) run from the core edge to the first VSS
+centre line. The centre lines are read from the r09 database.
+
+Bumps
+~~~~~
+
+The static drop analysis of r09 assumed the bumps below, each a 16 um square pad joined to every M9
+strap of its rail beneath it. The feed points are in ``signoff/ostuni_lr.power.toml``, which
+``scripts/power_sources.tcl`` writes from the grid (760 points for VDD, 903 for VSS). Positions are
+bump centres relative to the instance's origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pitch (um)
+     - Bump centres x (um)
+     - Bump centres y (um)
+     - Bumps over the die
+   * - VDD
+     - 50 x 50
+     - 25, 75, 125, 175
+     - 25, 75, 125, 175, 225
+     - 20
+   * - VSS
+     - 50 x 50
+     - 0, 50, 100, 150
+     - 0, 50, 100, 150, 200, 250
+     - 24
+
+This grid and alignment is a requirement on the chip, because the drop figures below hold only for an
+instance fed by bumps at least this dense and aligned this way. A bump on an edge (the VSS column at x = 0 and
+the VSS row at y = 0) feeds only the straps under the part of its pad that lies over the die.
+
+Note that the pattern cannot repeat along the row. The die is not a whole number of bump pitches wide,
+so on a uniform 50 um chip grid instance ``k`` sits 176.742 k mod 50 um from the analysed alignment
+(0, 26.742, 3.484, 30.226, 6.968, 33.710, 10.452 and 37.194 um for the eight instances). The VDD column
+at x = 175 um would also overlap the eastern neighbour's VSS column at its own x = 0. Only the
+alignment above was analysed, so you must analyse the drop again with the chip's bump map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r09, typical corner, 0.7 V)
+     - Value
+     - Limit
+   * - Static drop, VDD
+     - 1.645% (11.5 mV at ``u_window0``), an estimate
+     - 2%
+   * - Static drop, VSS
+     - 1.579% (11.1 mV at ``u_window3``), an estimate
+     - 2%
+   * - Power on the workload
+     - 109.8 mW, an estimate
+     - reported
+   * - Of which macros
+     - 65.0 mW, an estimate
+     -
+   * - Macro power added for the drop analysis
+     - 3 mW a stripe-store macro, 2 mW a window macro
+     - locked
+   * - Macro power counted
+     - about 5.8 mW a stripe-store macro, 7.5 mW a window macro
+     -
+
+Sign-off adds the locked 3 and 2 mW to the power of the macros' own Liberty views, which is why each
+macro counts more than the locked figure.
+
+Routing over the array
+----------------------
+
+The block's signals use M1 to M6 only (r09 routing check). M7 carries no signal and no strap, so you can
+route over the row on M7. The abstract blocks M1 to M6, M8 and M9 over the whole die, and on M7 only
+the landing pads of the M6-to-M9 power via stacks (12,642 rectangles of about 0.5 x 0.26 um, r09). The
+pads stand in columns under the M9 straps, one column every 1.35 um, alternately VDD and VSS, which
+leaves gaps of about 0.83 um between columns for vertical M7 routing.
+
+Clock
+-----
+
+The clock enters at ``clk`` on the south edge, 2.988 um from the south-west corner. A trunk of
+BUFx16f buffers runs east along the south edge and north to the core centre, and a two-level H-tree
+feeds the quadrants (``flow/clock_trunk.tcl`` and ``flow/cts.tcl``). The west and east port registers
+hang on one symmetric branch from the centre. The block's timing models carry the insertion delay in
+their arcs, so your tree treats ``clk`` as a plain sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r09 clock report, routed, func mode)
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - Insertion to the latest register (ps)
+     - 318.4
+     - 267.9
+     - 245.2
+     - 350
+   * - Mean register arrival (ps)
+     - 274.5
+     - 224.6
+     - 200.6
+     -
+   * - Skew over 14,928 registers (ps)
+     - 75.3
+     - 70.1
+     - 69.5
+     - 80
+   * - West against east port registers (ps)
+     - 5.0
+     - 5.0
+     - 5.2
+     - 25
+   * - Port registers against the mean (ps)
+     - 13.8
+     - 13.6
+     - 15.5
+     - 20
+   * - Mean arrival at the ten macro clock pins (ps), an estimate
+     - 277.1
+     - 226.4
+     - 200.0
+     -
+
+The clock-pin slew at TT is 58.4 ps against the sign-off limit of 60 ps (r09).
+
+Arrival window between neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hop from ``wb_out`` of one instance to ``wb_in`` of the next is a register-to-register path, so
+its setup and hold depend on the clock edges at the two ``clk`` pins. The window is given in the table
+below, as the time by which the clock at the eastern instance's ``clk`` pin may follow or lead the clock
+at its western neighbour's pin. It comes from the r09 abutment check, which joins two instances through
+the SS and FF timing models with both ``clk`` pins on one net, a 5 um hop wire, 30 ps setup and 8 ps
+hold uncertainty, and 5% derates. A later eastern clock uses up hold slack and an earlier one uses up
+setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eastern ``clk`` against western ``clk`` (r09)
+     - Bound
+     - Set by
+   * - Later by at most
+     - 85.6 ps
+     - Hold at FF (185.9 ps at SS)
+   * - Earlier by at most
+     - 649.5 ps
+     - Setup at SS (798.7 ps at FF)
+
+The TT corner lies between the two and was not checked separately.
+
+Reset and slot strap
+--------------------
+
+``rst_n`` is asynchronous and active low. It enters a two-flop synchronizer (``u_reset_sync``) with
+asynchronous assertion, whose output resets the control registers synchronously. Hold ``rst_n`` low for
+at least 8 clock cycles. The block leaves reset two or three cycles after ``rst_n`` rises, and
+``cdef_ready`` rises at the fourth rising edge at the earliest. The constraints bound the path from
+``rst_n`` to the synchronizer to 500 ps and cut its hold check, so you can release the reset at any
+time relative to the clock.
+
+The source of the CDEF stream must be reset together with its instance, or must drop its packet in
+progress, because the block treats the first beat it takes after reset as the start of a frame packet
+(interface document, Reset). The bus pass-through registers are never reset and keep forwarding while
+an instance is in reset, so you can reset one instance without losing another instance's beats.
+
+``wb_id`` selects the bus slot that the instance fills. Tie it to a constant with tie cells, and give
+each of the eight instances its own value from 0 to 7. The interface does not tie the value to the
+position in the row. ``wb_id`` reaches the slot comparison ahead of the east port registers through
+logic alone, and the constraints bound it only by a 1 ns maximum delay with no hold check, so it must
+never change while the clock runs.
+
+Scan
+----
+
+Full scan covers every flip-flop except the two of the reset synchronizer, in 16 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (r09)
+   * - Chains
+     - 16, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``
+   * - Length
+     - 932 flops (chains 0 and 8) or 933 (the others), 14,926 in all
+   * - Shift
+     - 100 MHz (mode ``shift``), with ``scan_en`` and ``test_mode`` high
+   * - Functional mode
+     - ``scan_en`` and ``test_mode`` low
+   * - Port budgets in shift
+     - 2 ns input and output delay
+
+The chains invert, because the ASAP7 scan flip-flop (SDFH) has only the inverted output QN. Each flop
+holds the complement of the bit in the flop ahead of it, and a bit applied at ``scan_in[k]`` reaches
+``scan_out[k]`` after L shift edges, inverted when the chain length L is odd. ``test_mode`` opens every
+clock gate, so every chain flop is clocked in shift. The chains are stitched by placement, and their
+order is in the netlist. The r09 scan shift simulation shifted through all 16 chains of the final
+netlist with ``rst_n`` high.
+
+Views
+-----
+
+``flow/views.tcl`` writes the views from the final database into ``build/handoff/views``, one session a
+corner (``make views``). The GDS is ``build/cts/6_final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``ostuni_lr.lef``
+     - Abstract, with M7 blocked only at the power via pads
+   * - ``ostuni_lr.v``
+     - Netlist without tap and fill cells
+   * - ``ostuni_lr.pins``
+     - Pin order by edge, position and layer
+   * - ``ostuni_lr_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models for setup
+   * - ``ostuni_lr_ss_min.lib``, ``_tt_min.lib``, ``_ff_min.lib``
+     - Early models for hold
+   * - ``ostuni_lr_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Extracted parasitics (the platform has one set of extraction rules, so the wires are alike)
+   * - ``check/view_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
+     - The functional constraints that the models were written with
+   * - ``check/database_ss.ports``, ``check/database_ss.outputs`` and the same for TT and FF
+     - Port timing of the database, which ``scripts/view_check.tcl`` compares with the models
+
+The constraints of both modes are ``constraints/ostuni_lr_func.sdc`` and
+``constraints/ostuni_lr_shift.sdc``.
+
+Estimates
+---------
+
+The ten SRAM macros have only a typical Liberty view, which serves every corner with a derate of 10%
+early and late. Every figure that rests on those views is an estimate:
+
+- the setup and hold slack of paths into and out of the macros, at every corner
+- the clock arrival at the macro clock pins
+- the power (109.8 mW, of which 65.0 mW in the macros) and the static drop (1.645% and 1.579%)
+
+The worst setup path of r09 at SS (+1.3 ps) and the worst hold path at FF (+4.1 ps) are register paths
+that pass no macro. The register clock figures, the port timing of the models and the arrival window
+between neighbours pass no macro either.
+
+Known weaknesses
+----------------
+
+- The setup margin at SS is 1.3 ps (r09). The rerouting repair of the ECO stage (hold buffers, or setup
+  that cell swaps cannot mend) has not run to the end on a routed database, and setup misses are mended
+  by SLVT swaps in place.
+- The stream port clock taps are balanced 25 ps ahead of the mean from a reading of the r07 layout.
+- The drop analysis takes one alignment of the die to an assumed bump grid, which cannot hold for every
+  instance of the row (see Bumps).
+- The locked macro power (3 and 2 mW) is added to the macros' own Liberty power, so a window macro
+  counts about 7.5 mW and a stripe-store macro about 5.8 mW, where the requirements take 2 and 3 mW a
+  macro.
+- Two mutants survive, and neither can change port behaviour.
+- Two review points in the frozen RTL are not mended: a window multiplexer whose arms are equal at the
+  top level, and the edge-store word address formed twice.
+- The abutment check times SS and FF only, and the timing constraints have no capture mode with
+  ``test_mode`` high beside the functional and shift modes.
