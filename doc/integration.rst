@@ -178,8 +178,8 @@ instance fed by bumps at least this dense and aligned this way. A bump on an edg
 the VSS row at y = 0) feeds only the straps under the part of its pad that lies over the die.
 
 Note that the pattern cannot repeat along the row. The die is not a whole number of bump pitches wide,
-so on a uniform 50 um chip grid instance ``k`` sits 176.742 k mod 50 um from the analysed alignment
-(0, 26.742, 3.484, 30.226, 6.968, 33.710, 10.452 and 37.194 um for the eight instances). The VDD column
+so on a uniform 50 um chip grid that gives instance 0 the analysed alignment, instance ``k`` is offset
+from it by 176.742 k mod 50 um in x (0, 26.742, 3.484, 30.226, 6.968, 33.710, 10.452 and 37.194 um). The VDD column
 at x = 175 um would also overlap the eastern neighbour's VSS column at its own x = 0. Only the
 alignment above was analysed, so you must analyse the drop again with the chip's bump map.
 

@@ -11,6 +11,11 @@ proc put_box {out kind box} {
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
+# Give the centre of a box
+proc centre {box} {
+  return "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+}
+
 # Find the register behind a chain of buffers
 # Repair puts buffers between a port and its register, so the walk follows buffer and inverter
 # chains from the port net until it meets a sequential cell.
@@ -83,9 +88,6 @@ foreach inst [$block getInsts] {
 # Clock trunk and the branches of flow/clock_trunk.tcl, driver to load
 # The lines join the centres of the clock pin and of the buffers named clock_*, so they show the
 # topology of the trunk, the H-tree and the memory feeds, not the routed wires.
-proc centre {box} {
-  return "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
-}
 foreach net [$block getNets] {
   set driver ""
   foreach bterm [$net getBTerms] {
