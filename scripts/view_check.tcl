@@ -35,12 +35,16 @@ constrain_ports
 write_port_timing $check/model_$corner.ports
 
 # Compare the port checks of the database and the model
-proc compare_ports {database_path model_path limit} {
+proc compare_ports {database_path model_path limit load} {
+  global corner summary
   set database [read_port_timing $database_path]
   set model [read_port_timing $model_path]
   set worst [dict create setup 0.0 hold 0.0]
   set worst_port [dict create setup none hold none]
+  set compared [dict create setup 0 hold 0]
   set bound {}
+  set bound_arcs {}
+  set untimed {}
   set faults 0
   foreach name [lsort -dictionary [dict keys $database]] {
     if {![dict exists $model $name]} {
@@ -53,8 +57,13 @@ proc compare_ports {database_path model_path limit} {
     foreach kind {setup hold} database_slack [list $database_setup $database_hold] \
         model_slack [list $model_setup $model_hold] {
       if {$database_slack eq $model_slack && $database_slack in {none bound}} {
-        if {$database_slack eq "bound" && $name ni $bound} {
-          lappend bound $name
+        if {$database_slack eq "bound"} {
+          if {$name ni $bound} {
+            lappend bound $name
+          }
+          lappend bound_arcs "$name $kind"
+        } elseif {$database_slack eq "none"} {
+          lappend untimed "$name $kind"
         }
         continue
       }
@@ -63,6 +72,7 @@ proc compare_ports {database_path model_path limit} {
         incr faults
         continue
       }
+      dict incr compared $kind
       set difference [expr {abs($model_slack - $database_slack)}]
       if {$difference > [dict get $worst $kind]} {
         dict set worst $kind $difference
@@ -80,23 +90,43 @@ proc compare_ports {database_path model_path limit} {
   if {[llength $bound]} {
     puts "view check: not compared, bound by set_max_delay on both: [join $bound {, }]"
   }
+  if {[llength $untimed]} {
+    puts "view check: not compared, no path on either: [join $untimed {, }]"
+  }
+  puts "view check: [dict get $compared setup] setup and [dict get $compared hold] hold port arcs compared"
   foreach kind {setup hold} {
     set difference [format %.2f [dict get $worst $kind]]
     puts "view check: worst $kind difference $difference ps at [dict get $worst_port $kind]"
   }
+
+  # Note the figures for the record
+  foreach kind {setup hold} {
+    puts $summary [list $corner $load $kind [format %.2f [dict get $worst $kind]] [dict get $compared $kind] \
+      [dict get $worst_port $kind]]
+  }
+  foreach item $bound_arcs {
+    puts $summary [list $corner $load left_out {*}$item "bound by set_max_delay"]
+  }
+  foreach item $untimed {
+    puts $summary [list $corner $load left_out {*}$item "no path on either"]
+  }
+  puts $summary [list $corner $load faults $faults]
   return $faults
 }
 
 # Compare at the SDC load
+set summary [open $check/summary_$corner.txt w]
 puts "view check: ports with the SDC load on the outputs"
-set faults [compare_ports $check/database_$corner.ports $check/model_$corner.ports $limit]
+set faults [compare_ports $check/database_$corner.ports $check/model_$corner.ports $limit sdc_load]
 
 # Compare with no outside load
 puts "view check: ports with no outside load"
 set_load 0 [all_outputs]
 write_port_timing $check/model_${corner}_unloaded.ports
-set unloaded [compare_ports $check/database_${corner}_unloaded.ports $check/model_${corner}_unloaded.ports $limit]
+set unloaded [compare_ports $check/database_${corner}_unloaded.ports $check/model_${corner}_unloaded.ports $limit \
+  no_load]
 incr faults $unloaded
+close $summary
 
 if {$faults == 0} {
   puts "VIEW PASS: $corner models within $limit ps of the database at every port"
