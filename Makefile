@@ -235,6 +235,42 @@ views: $(CTS)/6_final.gds
 	  VIEWS_CORNER=$$corner VIEWS_DB=$(CTS)/6_final.odb $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 
+# Hand-off set in one folder
+# The SDC of each mode and corner is the project's with its budgets resolved on the final database. Each
+# is read back there and must give the project SDC's port slacks, and the models must agree with the
+# database within the view check's limit.
+HANDOFF := build/handoff/ostuni_lr
+HANDOFF_CHECK := build/handoff/check
+
+.PHONY: handoff
+
+handoff: views
+	@mkdir -p $(HANDOFF) $(HANDOFF_CHECK)
+	cp $(CTS)/6_final.gds $(HANDOFF)/ostuni_lr.gds
+	cp $(VIEWS)/ostuni_lr.lef $(VIEWS)/ostuni_lr.v $(VIEWS)/ostuni_lr.pins $(HANDOFF)/
+	for corner in ss tt ff; do \
+	  cp $(VIEWS)/ostuni_lr_$$corner.lib $(VIEWS)/ostuni_lr_$${corner}_min.lib $(VIEWS)/ostuni_lr_$$corner.spef \
+	    $(HANDOFF)/ || exit 1; \
+	done
+	for corner in ss tt ff; do \
+	  for mode in func shift; do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DB=$(CTS)/6_final.odb VIEWS_DIR=$(VIEWS) \
+	      HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK=$(HANDOFF_CHECK) $(TIME) -o $(HANDOFF_CHECK)/sdc_$${mode}_$$corner.time \
+	      $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_CHECK)/sdc_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DB=$(CTS)/6_final.odb VIEWS_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) \
+	    HANDOFF_CHECK=$(HANDOFF_CHECK) $(TIME) -o $(HANDOFF_CHECK)/sdc_check_$$corner.time \
+	    $(OPENROAD) scripts/handoff_sdc_check.tcl 2>&1 | tee $(HANDOFF_CHECK)/sdc_check_$$corner.log || exit 1; \
+	done
+	for corner in ss tt ff; do \
+	  VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) sta -no_init -exit scripts/view_check.tcl \
+	    2>&1 | tee $(HANDOFF_CHECK)/view_check_$$corner.log || exit 1; \
+	done
+	VIEWS_DIR=$(VIEWS) bash tests/handoff/view_check.sh
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK=$(HANDOFF_CHECK) HANDOFF_DB=$(CTS)/6_final.odb VIEWS_DIR=$(VIEWS) \
+	  THREADS=$(THREADS) bash tests/handoff/handoff_sdc.sh
+	cd $(HANDOFF) && sha256sum ostuni_lr* > SHA256SUMS
+
 # Own checks of the targets that sign-off does not measure
 own-checks: $(CTS)/6_final.gds views
 	scripts/xstate_reset $(FLOW)/1_synth.v
