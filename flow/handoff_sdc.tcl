@@ -16,9 +16,7 @@ file mkdir $folder $check
 # Read one corner with the parasitics of the views
 puts "handoff sdc: reading $database at $corner"
 source $::env(PLATFORM_TCL)
-foreach lib [corner_libraries $corner] {
-  read_liberty $lib
-}
+read_corner_libraries $corner $check/liberty_$corner
 read_db $database
 read_spef $spef
 

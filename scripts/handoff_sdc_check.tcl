@@ -15,9 +15,7 @@ set limit 0.01
 # Read one corner
 puts "handoff sdc check: reading $database at $corner"
 source $::env(PLATFORM_TCL)
-foreach lib [corner_libraries $corner] {
-  read_liberty $lib
-}
+read_corner_libraries $corner $check/liberty_$corner
 read_db $database
 
 # Compare the port slacks of one mode

@@ -1,5 +1,31 @@
 # Port slacks of a constrained database
 
+# Read the Liberty views of one corner, with the clock gates opened to scan
+# The kit's clock gates carry 'when : "(ENA) + (!ENA * SE)"' on the clock arc, and OpenSTA then
+# passes no clock edge through a gate whose SE is held at 1. In the shift mode that leaves every
+# register behind a gate untimed and moves the mean clock arrival. The sequential views are read
+# from a copy without that condition, as sign-off reads them.
+proc read_corner_libraries {corner scratch} {
+  file mkdir $scratch
+  foreach lib [corner_libraries $corner] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set in [open $lib]
+      set text [read $in]
+      close $in
+      set removed [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+      if {$removed == 0} {
+        error "$lib has no clock gate condition to remove"
+      }
+      set lib $scratch/[file tail $lib]
+      set out [open $lib w]
+      puts -nonewline $out $text
+      close $out
+      puts "handoff timing: $lib read without $removed clock gate conditions"
+    }
+    read_liberty $lib
+  }
+}
+
 # Give a port slack in ps, or none where no path is constrained
 proc port_slack {port side} {
   set slack [get_property $port slack_$side]

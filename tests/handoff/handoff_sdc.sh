@@ -34,13 +34,16 @@ HANDOFF_CORNER=ss HANDOFF_MODES=func HANDOFF_DIR=$work/sdc HANDOFF_CHECK=$work/c
   openroad -exit -no_init -threads "${THREADS:-4}" scripts/handoff_sdc_check.tcl > "$work/changed.log" 2>&1
 status=$?
 grep '^handoff sdc check: [0-9]\|^SDC' "$work/changed.log"
+
+# The check lists the first 20 faults
 inputs='^handoff sdc check: cdef_\(data\[[0-9]*\]\|valid\|last\) setup slack'
 changed=$(grep -c "$inputs" "$work/changed.log")
 others=$(grep '^handoff sdc check: [^ ]* \(setup\|hold\) slack\|timed in one file only' "$work/changed.log" \
   | grep -vc "$inputs")
-if [ "$status" -ne 0 ] && grep -q '^SDC FAIL' "$work/changed.log" && [ "$changed" -gt 0 ] && [ "$others" -eq 0 ]; then
-  echo "PASS: the SDC check failed the changed budget at $changed CDEF setup slacks and nowhere else"
+faults=$(sed -n 's/^SDC FAIL: \([0-9]*\) port slacks.*/\1/p' "$work/changed.log")
+if [ "$status" -ne 0 ] && [ -n "$faults" ] && [ "$changed" -gt 0 ] && [ "$others" -eq 0 ]; then
+  echo "PASS: the SDC check failed the changed budget with $faults faults, each listed one a CDEF input's setup"
   exit 0
 fi
-echo "FAIL: the SDC check gave exit $status with $changed CDEF setup faults and $others others"
+echo "FAIL: the SDC check gave exit $status with $changed listed CDEF setup faults and $others others"
 exit 1

@@ -48,11 +48,13 @@ awk -v slowdown="$slowdown" '
 VIEWS_CORNER=ss VIEWS_DIR=$work/views sta -no_init -exit scripts/view_check.tcl > "$work/spoiled.log" 2>&1
 status=$?
 grep '^view check: worst\|^VIEW' "$work/spoiled.log"
+# The check lists the first 20 faults of each load
+faults=$(sed -n 's/^VIEW FAIL: \([0-9]*\) port checks.*/\1/p' "$work/spoiled.log")
 spoiled=$(grep -c '^view check: wb_out\[[0-9]*\] setup slack differs' "$work/spoiled.log")
 others=$(grep '^view check: .* differs\|^view check: .* slack is' "$work/spoiled.log" | grep -vc 'wb_out\[[0-9]*\] setup')
-if [ "$status" -ne 0 ] && grep -q '^VIEW FAIL' "$work/spoiled.log" && [ "$spoiled" -gt 0 ] && [ "$others" -eq 0 ]; then
-  echo "PASS: the view check failed the slow model at $spoiled wb_out setup arcs and nowhere else"
+if [ "$status" -ne 0 ] && [ -n "$faults" ] && [ "$spoiled" -gt 0 ] && [ "$others" -eq 0 ]; then
+  echo "PASS: the view check failed the slow model with $faults faults, each listed one a wb_out setup arc"
   exit 0
 fi
-echo "FAIL: the view check gave exit $status with $spoiled wb_out setup faults and $others others"
+echo "FAIL: the view check gave exit $status with $spoiled listed wb_out setup faults and $others others"
 exit 1
