@@ -245,7 +245,8 @@ HANDOFF_CHECK := build/handoff/check
 .PHONY: handoff
 
 handoff: views
-	@mkdir -p $(HANDOFF) $(HANDOFF_CHECK)
+	rm -rf $(HANDOFF) $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF) $(HANDOFF_CHECK)
 	cp $(CTS)/6_final.gds $(HANDOFF)/ostuni_lr.gds
 	cp $(VIEWS)/ostuni_lr.lef $(VIEWS)/ostuni_lr.v $(VIEWS)/ostuni_lr.pins $(HANDOFF)/
 	for corner in ss tt ff; do \
