@@ -1,4 +1,4 @@
-# Port slacks of a constrained database
+# Hand-off timing helpers
 
 # Read the Liberty views of one corner, with the clock gates opened to scan
 # The kit's clock gates carry 'when : "(ENA) + (!ENA * SE)"' on the clock arc, and OpenSTA then
