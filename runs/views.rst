@@ -2,8 +2,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the set that the chip team receives in ``build/handoff/ostuni_lr``, from the
-final database of the finishing stage. It runs the ``views`` target (flow/views.tcl, one corner a
-session), copies the GDS and the views into the folder, writes a standalone SDC for each mode and
+final database of the finishing stage. It runs the ``views`` target (flow/views.tcl, one openroad run
+a corner), copies the GDS and the views into the folder, writes a standalone SDC for each mode and
 corner, and checks the SDC and the models against the database. The set described here was built
 from the final database of run r11, copied into a build folder of its own, at commit c376ba0 with 4
 threads (``make -o build/cts/6_final.gds handoff THREADS=4``, so that the copied database is not
@@ -14,7 +14,7 @@ Standalone SDC
 --------------
 
 The project SDCs count the port budgets from the mean clock arrival at the registers, through
-sign-off's helper, which a chip team does not have. flow/handoff_sdc.tcl reads each project SDC on
+sign-off's own sdc.tcl, which a chip team does not have. flow/handoff_sdc.tcl reads each project SDC on
 the final database as sign-off does (tree built, the mode named, so the functional SDC holds the
 test controls by case analysis), and writes ``ostuni_lr_MODE_CORNER.sdc`` with each budget as a
 plain number. OpenSTA counts a delay with a reference pin from the pin's late clock arrival for
@@ -168,7 +168,7 @@ arc.
 Runtime
 -------
 
-Each session read the final database with 4 threads, and none took more than 2.8 GB. Sign-off of
+Each openroad run read the final database with 4 threads, and none took more than 2.8 GB. Sign-off of
 r11 ran on the machine at the same time, and the views took 17 to 27% longer than on r09 (341, 311
 and 303 s).
 

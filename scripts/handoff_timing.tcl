@@ -1,4 +1,4 @@
-# Hand-off timing helpers
+# Hand-off timing procedures
 
 # Read the Liberty views of one corner, with the clock gates opened to scan
 # The kit's clock gates carry 'when : "(ENA) + (!ENA * SE)"' on the clock arc, and OpenSTA then
