@@ -260,5 +260,5 @@ foreach {side check} {max setup min hold} {
     progress "$check: [dict size $classes] classes written to $here/${check}_classes.tsv"
 }
 
-if {$mismatches} { error "$mismatches worst slacks differ from the sign-off's" }
+if {$mismatches} { error "$mismatches worst slack(s) differ from the sign-off's" }
 progress done
