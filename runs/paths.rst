@@ -186,6 +186,17 @@ The stream input control (``lr_input``):
    1.2463 ^ u_feed.u_input.head_beat[10]$_DFF_P_/CLK, via clock_port_n_1
    0.0293 slack (MET)
 
+The stream input, timed from the mean clock arrival (here ``job_entry[168]``):
+
+::
+
+   0.2984 ^ u_feed.u_store.job_entry[168]$_DFFE_PP_/CLK (reference)
+   0.7984 v input external delay (0.5000)
+   0.8637 v hold18385/Y, after three hold buffers
+   1.1568 v u_feed.u_input.band_end[11]$_DFFE_PP_/D, after 13 cells
+   1.2474 ^ u_feed.u_input.band_end[11]$_DFFE_PP_/CLK, via clock_port_n
+   0.0410 slack (MET)
+
 The stripe read, from the macro and through the word select:
 
 ::
@@ -290,6 +301,16 @@ The worst hold path, a scan stitch:
    0.2378 ^ u_window.west_source[249]$_DFFE_PP_/CLK, via u_window.u_step_gate.u_icg
    +0.0080 clock uncertainty, -0.0059 clock reconvergence pessimism, +0.0073 hold
    0.0041 slack (MET)
+
+The stream input at FF:
+
+::
+
+   0.1830 ^ u_writeback.queue[259]$_DFF_P_/CLK (reference)
+   0.1838 v cdef_data[14] (in), input delay 0
+   0.2364 v u_feed.u_input.port_size_q$_DFF_P_/D, after 5 cells
+   0.2172 ^ u_feed.u_input.port_size_q$_DFF_P_/CLK, via clock_port_n
+   0.0064 slack (MET)
 
 The window read address:
 
