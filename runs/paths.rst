@@ -35,7 +35,7 @@ launch (``*_from_macros.tsv``), and the constraints as read (``effective.sdc``).
 for a longer list and ``PATHS_OUT`` for another folder.
 
 On r09 all eight worst slacks (setup and hold, both modes, SS and FF) equal the sign-off's, and the
-constraints as read are identical to the sign-off's ``effective.sdc`` for func at SS. A copy of the
+constraints as read are identical to the sign-off's ``effective.sdc`` in all four sessions. A copy of the
 run whose ``report.json`` was edited to +2.3 ps setup at SS stopped with ``MISMATCH``.
 
 A path falls into the first class that fits:
