@@ -100,7 +100,7 @@ arrival, so a negative skew takes from the setup margin.
      - clock skew (-99.2 ps): launched on the leaf ``clkbuf_leaf_18_clock_tap_ne_net``, which takes
        92.6 ps where its neighbours take 35 to 45 ps, and captured on a stream port tap set ahead
        of the mean
-     - find why that leaf is slow and split or resize it
+     - place that leaf's parent nearer its loads (see below)
    * - port
      - +41.0
      - 38
@@ -185,6 +185,12 @@ The stream input control (``lr_input``):
    1.1494 ^ u_feed.u_input.head_beat[10]$_DFF_P_/D, after 17 cells
    1.2463 ^ u_feed.u_input.head_beat[10]$_DFF_P_/CLK, via clock_port_n_1
    0.0293 slack (MET)
+
+The slow leaf stands 49 um west of its parent, ``clkbuf_3_5__f_clock_tap_ne_net`` at (142.5, 229.8)
+um, which sits east of all eleven of its own loads (x from 88.1 to 139.6 um). The leaf and its 40
+sinks lie at x from 88 to 97 um, so the wire between parent and leaf adds about 50 ps to the leaf's
+stage. A parent near the middle of its loads, or a repeater for the west leaves, would take most
+of that away, and it would also help hold in ``lr_stripe_store`` and ``lr_pass_cursor`` at FF.
 
 The stream input, timed from the mean clock arrival (here ``job_entry[168]``):
 
@@ -340,5 +346,6 @@ Not read
 Setup was read at SS only, and hold at FF only. The files for setup at FF, hold at SS and shift mode
 at SS were written, but not classified here (the worst setup in shift mode at SS is +401.3 ps, on
 the ``wb_id`` strap). TT was not run. Recovery, removal, pulse width and the electrical checks were
-not read. The cause of the slow leaf ``clkbuf_leaf_18_clock_tap_ne_net`` was not looked into. No
-figure here comes from a macro view other than the typical one.
+not read. The slow leaf's wire delay of about 50 ps is inferred from the positions and the stage
+delays, not read from the parasitics. No figure here comes from a macro view other than the typical
+one.
