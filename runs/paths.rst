@@ -16,8 +16,9 @@ the corner, the sign-off's copy of the SEQ libraries, and the typical-only macro
 SDC (``constraints/ostuni_lr_func.sdc`` or ``ostuni_lr_shift.sdc``) is read from the project's root
 with ``SIGNOFF_MODE``, ``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE`` set, clocks are propagated, the
 analysis is on-chip variation, and the parasitics are read again after the SDC, as sign-off does.
-Each session holds one corner and one mode, and it stops with an error when its worst setup or hold
-slack differs from the figure in the run's ``report.json``. Run it once for each pair:
+Each session holds one corner and one mode. It stops with an error when the constraints as read
+differ from the sign-off's ``effective.sdc`` for the same mode and corner, or when its worst setup
+or hold slack differs from the figure in the run's ``report.json``. Run it once for each pair:
 
 ::
 
@@ -36,7 +37,8 @@ for a longer list and ``PATHS_OUT`` for another folder.
 
 On r09 all eight worst slacks (setup and hold, both modes, SS and FF) equal the sign-off's, and the
 constraints as read are identical to the sign-off's ``effective.sdc`` in all four sessions. A copy of the
-run whose ``report.json`` was edited to +2.3 ps setup at SS stopped with ``MISMATCH``.
+run whose ``report.json`` was edited to +2.3 ps setup at SS stopped with ``MISMATCH``, and so did one
+whose ``effective.sdc`` had a hold uncertainty of 9 ps.
 
 A path falls into the first class that fits:
 

@@ -71,6 +71,22 @@ set_cmd_units -time ns -capacitance fF -resistance kohm
 write_sdc -no_timestamp -digits 6 effective.sdc
 progress "constrained for $mode"
 
+# Compare the constraints as read with the sign-off's
+proc contents {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+set mismatches 0
+set signed_sdc $signoff/timing/$mode/$corner/effective.sdc
+if {[contents effective.sdc] eq [contents $signed_sdc]} {
+    progress "constraints as read equal $signed_sdc"
+} else {
+    progress "constraints as read differ from $signed_sdc: MISMATCH"
+    incr mismatches
+}
+
 # Map instance names to modules
 set modules {}
 foreach file [glob $root/rtl/*.sv] {
@@ -165,9 +181,7 @@ proc measure {end side} {
 }
 
 # Read the sign-off's figures
-set report [read [set channel [open $signoff/report.json]]]
-close $channel
-set mismatches 0
+set report [contents $signoff/report.json]
 set macro_outputs [dict create "SRAM read, stripe" [get_pins *.u_macro/rd_out*] "SRAM read, window" [get_pins *.u_macro/rdata_out*]]
 dict for {class pins} $macro_outputs {
     if {[llength $pins] == 0} { error "no macro outputs for $class" }
@@ -260,5 +274,5 @@ foreach {side check} {max setup min hold} {
     progress "$check: [dict size $classes] classes written to $here/${check}_classes.tsv"
 }
 
-if {$mismatches} { error "$mismatches worst slack(s) differ from the sign-off's" }
+if {$mismatches} { error "$mismatches result(s) differ from the sign-off's" }
 progress done
