@@ -1,10 +1,13 @@
 Worst paths by class
 ====================
 
-The signed-off layout of run r09 was timed again the way sign-off times it, and the worst path to
-each endpoint was sorted into a class by where it starts and ends. The setup margin of +1.3 ps at SS
-and the hold margin of +4.1 ps at FF are both set by a handful of mechanisms, and this record names
-them, so that you can judge where the next picoseconds come from.
+The signed-off layouts of runs r09 and r11 (a clean run of the whole flow on the same frozen RTL)
+were timed again the way sign-off times them, and the worst path to each endpoint was sorted into a
+class by where it starts and ends. The setup margin at SS (+1.3 ps on r09, +1.8 ps on r11) and the
+hold margin at FF (+4.1 and +4.7 ps) are both set by a handful of mechanisms, and this record names
+them, so that you can judge where the next picoseconds come from. The two runs give the same classes
+in nearly the same order, so the paths are described once, from r09, and r11 is named where it
+differs.
 
 How the paths were read
 -----------------------
@@ -35,8 +38,9 @@ full report of each class's worst path (``setup_<class>.rpt``), the paths that t
 launch (``*_from_macros.tsv``), and the constraints as read (``effective.sdc``). Set ``PATHS_COUNT``
 for a longer list and ``PATHS_OUT`` for another folder.
 
-On r09 all eight worst slacks (setup and hold, both modes, SS and FF) equal the sign-off's, and the
-constraints as read are identical to the sign-off's ``effective.sdc`` in all four sessions. A copy of the
+On both runs all eight worst slacks (setup and hold, both modes, SS and FF) equal the sign-off's,
+and the constraints as read equal the sign-off's ``effective.sdc`` in all four sessions. On r11 the
+SS file lists the two macro derates in the other order, so the lines are compared sorted. A copy of the
 run whose ``report.json`` was edited to +2.3 ps setup at SS stopped with ``MISMATCH``, and so did one
 whose ``effective.sdc`` had a hold uncertainty of 9 ps.
 
@@ -68,7 +72,8 @@ A path falls into the first class that fits:
 Setup at SS, func
 -----------------
 
-The 200 worst endpoints lie between +1.3 and +59.9 ps. Depth counts the cells between the launching
+The 200 worst endpoints lie between +1.3 and +59.9 ps on r09, and between +1.8 and +60.1 ps on
+r11. The counts give the endpoints among the 200 worst, r09 first. Depth counts the cells between the launching
 and the capturing register, buffers included. Skew is the capture clock arrival less the launch
 arrival, so a negative skew takes from the setup margin.
 
@@ -76,14 +81,16 @@ arrival, so a negative skew takes from the setup margin.
    :header-rows: 1
 
    * - Class
-     - Worst (ps)
+     - r09 (ps)
+     - r11 (ps)
      - In top 200
      - Depth
      - Limited by
      - Next step
    * - self-guided gain
      - +1.3
-     - 38
+     - +1.8
+     - 38, 37
      - 17 (3 buffers)
      - clock skew (-66.6 ps) from the step gate's branch to the lane's gain gate branch, and a stage
        decode buffered to 24, 54 and 24 loads (427 ps from the register's output)
@@ -91,13 +98,15 @@ arrival, so a negative skew takes from the setup margin.
        margin at FF is 10.7 ps)
    * - lr_sgr_column (column sums of squares ahead of the box sums)
      - +27.6
-     - 104
-     - 21 (5 buffers)
+     - +26.4
+     - 104, 107
+     - 21 (5 buffers); on r11 25 (7)
      - the same skew (-78.0 ps) and a stage decode buffered to 12 loads
      - as for the self-guided gain
    * - lr_input
      - +29.3
-     - 18
+     - +32.6
+     - 18, 17
      - 17 (5 buffers)
      - clock skew (-99.2 ps): launched on the leaf ``clkbuf_leaf_18_clock_tap_ne_net``, which takes
        92.6 ps where its neighbours take 35 to 45 ps, and captured on a stream port tap set ahead
@@ -105,59 +114,69 @@ arrival, so a negative skew takes from the setup margin.
      - place that leaf's parent nearer its loads (see below)
    * - port
      - +41.0
-     - 38
+     - +41.8
+     - 38, 38
      - 13 (6 buffers)
      - the 500 ps input budget, and three hold buffers on ``cdef_data[23]`` (63 ps)
      - none needed; every hold buffer added for the port hold costs about 21 ps here
    * - lr_wiener_v
      - +44.3
-     - 1
+     - +51.2
+     - 1, 1
      - 17 (2 buffers)
      - a stage register buffered to 10 and 68 loads, and skew (-73.5 ps), as above
      - as for the self-guided gain
    * - lr_clock_gate
      - +59.9
-     - 1
+     - +60.4
+     - 1, 0
      - 9 (3 buffers)
      - the lane gate's own clock is early (114.5 ps against a launch at 301.1 ps), and the enable
        passes nets of 25 and 33 loads
      - buffer the two enable nets, or place the gate's clock later in the tree
    * - SRAM read, stripe
      - +88.1 (from the macro +152.7, estimate)
-     - 0
+     - +88.0 (from the macro +161.7, estimate)
+     - 0, 0
      - 12; from the macro 11
-     - the word select (``read_pointer`` fanning out to 38, 42 and 85 loads), not the macro; the
-       macro path has 239.8 ps of access time (typical view, derated +10%)
+     - the word select (``read_pointer`` fanning out to 38, 42 and 85 loads; on r11 the registered
+       macro select ``return_macro_2``), not the macro; the macro path has 239.8 ps of access time
+       (typical view, derated +10%)
      - none needed
    * - window read-modify-write
      - +148.4 (estimate)
-     - 0
+     - +149.4 (estimate)
+     - 0, 0
      - 11 (4 buffers)
      - the write enable from ``issue_set``, with the macro's 50 ps setup from the typical view
      - none needed
    * - SRAM read, window
      - +397.4 (from the macro +559.6, estimate)
-     - 0
+     - +423.1 (from the macro +560.7, estimate)
+     - 0, 0
      - 7; from the macro 1
      - access time 239.8 ps, then one cell to ``capture``
      - none needed
    * - scan
      - +315.6
-     - 0
+     - +314.5
+     - 0, 0
      - 9 (9 buffers)
      - the 400 ps budget of ``scan_in``; the chains are not shifted in this mode
      - none needed
    * - stripe write
      - +489.5 (estimate)
-     - 0
+     - +488.6 (estimate)
+     - 0, 0
      - 8 (8 buffers)
      - macro setup of 50 ps (typical view)
      - none needed
 
-The other classes start at +73.5 ps: ``lr_window`` +73.5, ``lr_row_feed`` +98.0, ``lr_pass_cursor``
-+104.6, ``lr_line_writer`` +114.2, ``lr_sgr_filter`` +119.8, ``lr_blend`` +122.7, ``lr_sequencer``
-+131.8, ``lr_stripe_store`` +146.6, ``lr_writeback`` +160.9, ``lr_wiener_h`` +165.0,
-``lr_sgr_params`` +610.9 and ``lr_reset_sync`` +866.0.
+The other classes start at +73.5 ps on r09 (+76.6 ps on r11): ``lr_window`` +73.5 (+76.6),
+``lr_row_feed`` +98.0 (+90.3), ``lr_pass_cursor`` +104.6 (+106.2), ``lr_line_writer`` +114.2
+(+119.1), ``lr_sgr_filter`` +119.8 (+118.4), ``lr_blend`` +122.7 (+122.4), ``lr_sequencer`` +131.8
+(+131.0), ``lr_stripe_store`` +146.6 (+141.6), ``lr_writeback`` +160.9 (+154.8), ``lr_wiener_h``
++165.0 (+165.6), ``lr_sgr_params`` +610.9 (+608.4) and ``lr_reset_sync`` +866.0 (+865.5).
 
 Three of the six classes in the top 200 share one shape. A window pipeline register (``stage``)
 fans out through placement buffers to 24 to 68 loads, which takes 130 to 430 ps of the path, before
@@ -193,6 +212,8 @@ um, which sits east of all eleven of its own loads (x from 88.1 to 139.6 um). Th
 sinks lie at x from 88 to 97 um, so the wire between parent and leaf adds about 50 ps to the leaf's
 stage. A parent near the middle of its loads, or a repeater for the west leaves, would take most
 of that away, and it would also help hold in ``lr_stripe_store`` and ``lr_pass_cursor`` at FF.
+The r11 tree places the two buffers at exactly the same points, and the leaf's stage is again 92.4 ps
+at SS.
 
 The stream input, timed from the mean clock arrival (here ``job_entry[168]``):
 
@@ -217,9 +238,10 @@ The stripe read, from the macro and through the word select:
 Hold at FF, func and shift
 --------------------------
 
-The two modes give the same hold paths and the same slacks to 0.1 ps. The sign-off's copy of the
+On each run the two modes give the same hold paths and the same slacks to 0.1 ps. The sign-off's copy of the
 SEQ libraries checks hold at both the data and the scan input of a scan flop in either mode, and the
-case analysis on ``scan_en`` and ``test_mode`` changes none of these paths. The 200 worst endpoints lie between +4.1 and +13.2 ps in each mode. Skew is again the capture arrival less
+case analysis on ``scan_en`` and ``test_mode`` changes none of these paths. The 200 worst endpoints lie between +4.1 and +13.2 ps on r09, and between +4.7 and +12.8 ps on
+r11. Skew is again the capture arrival less
 the launch arrival, so here a positive skew takes from the margin. Hold uncertainty is 8 ps on every
 path.
 
@@ -227,76 +249,91 @@ path.
    :header-rows: 1
 
    * - Class
-     - Worst (ps)
+     - r09 (ps)
+     - r11 (ps)
      - In top 200
      - Depth
      - Limited by
      - Next step
    * - scan
      - +4.1
-     - 114
-     - 1 (1 hold buffer)
+     - +4.7
+     - 114, 109
+     - 1 (1 hold buffer); on r11 0
      - clock skew (+57.9 ps) where a chain passes from the west port tap (``u_writeback``, 179.9
-       ps) to the step gate's branch (``u_window``, 237.8 ps)
+       ps) to the step gate's branch (``u_window``, 237.8 ps); on r11 this stitch has +4.8 ps, and
+       the worst is a bare flop-to-flop stitch on one leaf, with 11.6 ps of wire to the capturing
+       flop
      - reorder the chains after the clock tree so that neighbours share a branch, or add one hold
        buffer (about 20 ps at FF) on each of the 114 stitches
    * - window read-modify-write
      - +5.6 (estimate)
-     - 14
+     - +5.4 (estimate)
+     - 14, 15
      - 4 (2 buffers)
      - the macro's 50 ps hold time from the typical view, and the macro clock's delay chain (220.0
        ps against a launch at 183.9 ps) on the read address
      - get an FF view of the window macro before adding hold buffers on the read address
    * - lr_stripe_store
      - +6.3
-     - 26
+     - +6.2
+     - 26, 25
      - 3 (1 buffer)
      - capture on the slow leaf ``clkbuf_leaf_18_clock_tap_ne_net`` (263.2 ps, its stage 79.7 ps
        at FF)
      - the same leaf fix as for ``lr_input`` at SS
    * - port
      - +6.4
-     - 29
+     - +6.9
+     - 29, 29
      - 5 (2 buffers)
      - capture on the north stream port tap 34 ps after the input's reference register, with the
        input delay at 0
      - one more hold buffer on the stream inputs costs about 21 ps of the 41 ps of setup
    * - lr_pass_cursor
      - +9.1
-     - 2
+     - +8.2
+     - 2, 2
      - 6 (5 hold buffers)
      - capture on the same slow leaf (265.8 ps)
      - the leaf fix
    * - stripe write
      - +9.5 (estimate)
-     - 1
+     - +9.1 (estimate)
+     - 1, 2
      - 3 (3 buffers)
      - the macro's 50 ps hold time from the typical view
      - as for the window macro
    * - self-guided gain
      - +10.7
-     - 8
+     - +9.8
+     - 8, 13
      - 2 (1 hold buffer)
      - skew of 61.0 ps inside one lane gate's branch, with a leaf stage of 67 ps at capture
      - none needed; note it before delaying the lane gate branch for setup
    * - SRAM read, window
      - +14.5 (from the macro +149.7, estimate)
-     - 0
+     - +14.4 (from the macro +150.6, estimate)
+     - 0, 0
      - 4; from the macro 1
      - from the macro: an access time of 196.2 ps (typical view, derated -10%)
      - none needed
    * - SRAM read, stripe
      - +24.4 (from the macro +173.4, estimate)
-     - 0
+     - +26.1 (from the macro +174.3, estimate)
+     - 0, 0
      - 1; from the macro 2
      - from the macro: access time as above
      - none needed
 
-The other classes in the top 200 are ``lr_line_writer`` +12.6 (2), ``lr_window`` +12.8 (3) and
-``lr_blend`` +13.1 (1), each one to three cells behind a clock skew of 34 to 59 ps. Outside it,
-``lr_sgr_column`` +13.5, ``lr_wiener_h`` and ``lr_wiener_v`` +13.6, ``lr_writeback`` +13.7,
-``lr_input`` +14.3, ``lr_row_feed`` +14.7, ``lr_sgr_filter`` +18.1, ``lr_sequencer`` +18.9,
-``lr_reset_sync`` +20.3, ``lr_sgr_params`` +44.2 and ``lr_clock_gate`` +111.5.
+On r09 the other classes in the top 200 are ``lr_line_writer`` +12.6 (2 endpoints), ``lr_window``
++12.8 (3) and ``lr_blend`` +13.1 (1), each one to three cells behind a clock skew of 34 to 59 ps.
+Outside it lie ``lr_sgr_column`` +13.5, ``lr_wiener_h`` and ``lr_wiener_v`` +13.6, ``lr_writeback``
++13.7, ``lr_input`` +14.3, ``lr_row_feed`` +14.7, ``lr_sgr_filter`` +18.1, ``lr_sequencer`` +18.9,
+``lr_reset_sync`` +20.3, ``lr_sgr_params`` +44.2 and ``lr_clock_gate`` +111.5. On r11 the top 200
+also holds ``lr_line_writer`` +11.2 (1), ``lr_input`` +11.4 (1, and +11.5 in shift mode),
+``lr_window`` +11.8 (2) and ``lr_blend`` +12.2 (1), and the rest lie from +12.8 (``lr_wiener_v``) to
++110.9 ps (``lr_clock_gate``).
 
 The worst hold path, a scan stitch:
 
@@ -309,6 +346,22 @@ The worst hold path, a scan stitch:
    0.2378 ^ u_window.west_source[249]$_DFFE_PP_/CLK, via u_window.u_step_gate.u_icg
    +0.0080 clock uncertainty, -0.0059 clock reconvergence pessimism, +0.0073 hold
    0.0041 slack (MET)
+
+The worst hold path on r11, where launch and capture share the leaf ``clkbuf_leaf_34_clock_tap_ne_net``:
+
+::
+
+   0.1790 ^ u_feed.u_store.u_line_writer.queue_data[288]$_DFF_P_/CLK
+   0.2096 v u_feed.u_store.u_line_writer.queue_data[288]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   0.2098 v u_feed.u_store.u_line_writer.queue_data[287]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   0.2202 ^ u_feed.u_store.u_line_writer.queue_data[287]$_DFF_P_/CLK, 0.0116 of wire from the leaf
+   +0.0080 clock uncertainty, -0.0309 clock reconvergence pessimism, +0.0078 hold
+   0.0047 slack (MET)
+
+The same stitch has +10.2 ps on r09, so the worst scan stitch changes between two runs of the same
+flow by a few picoseconds. Scan stitches below +10 ps number 10 on r09 and 22 on r11. A hold buffer
+on each of them would take the scan class out of the worst hold, and it costs little, because the
+scan class has +314 ps of setup even in the functional mode.
 
 The stream input at FF:
 
@@ -338,16 +391,18 @@ at every corner. Every slack above on a path that starts or ends at a macro is t
 estimate, and so in practice is every slack at SS or FF that touches one: the SRAM read classes (the
 access time of 218 ps becomes 239.8 ps at SS and 196.2 ps at FF), the window read-modify-write and the
 stripe write (a setup and hold time of 50 ps at every corner, not derated). The worst window
-read-modify-write hold, +5.6 ps, is 1.5 ps from the design's worst hold, so a real FF view of the
-window macro could move the worst hold to the window address bus. The other classes neither start
+read-modify-write hold is +5.6 ps on r09 and +5.4 ps on r11, 1.5 and 0.7 ps from the design's worst
+hold, so a real FF view of the window macro could move the worst hold to the window address bus. The other classes neither start
 nor end at a macro.
 
 Not read
 --------
 
 Setup was read at SS only, and hold at FF only. The files for setup at FF, hold at SS and shift mode
-at SS were written, but not classified here (the worst setup in shift mode at SS is +401.3 ps, on
-the ``wb_id`` strap). TT was not run. Recovery, removal, pulse width and the electrical checks were
-not read. The slow leaf's wire delay of about 50 ps is inferred from the positions and the stage
+at SS were written, but not classified here (the worst setup in shift mode at SS is +401.3 ps on
+r09 and +397.8 ps on r11, on the ``wb_id`` strap). TT was not run. Recovery, removal, pulse width and the electrical checks were
+not read. The classes on r11 were compared with r09 by their worst slack and count, and only the worst
+scan stitch, the clock placement of the slow leaf and the paths quoted for r11 were read again on
+its reports. The slow leaf's wire delay of about 50 ps is inferred from the positions and the stage
 delays, not read from the parasitics. No figure here comes from a macro view other than the typical
 one.

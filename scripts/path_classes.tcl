@@ -72,6 +72,7 @@ write_sdc -no_timestamp -digits 6 effective.sdc
 progress "constrained for $mode"
 
 # Compare the constraints as read with the sign-off's
+# write_sdc can list the derates of several library cells in either order, so the lines are sorted first.
 proc contents {file} {
     set channel [open $file]
     set text [read $channel]
@@ -80,8 +81,8 @@ proc contents {file} {
 }
 set mismatches 0
 set signed_sdc $signoff/timing/$mode/$corner/effective.sdc
-if {[contents effective.sdc] eq [contents $signed_sdc]} {
-    progress "constraints as read equal $signed_sdc"
+if {[lsort [split [contents effective.sdc] \n]] eq [lsort [split [contents $signed_sdc] \n]]} {
+    progress "constraints as read match $signed_sdc line for line"
 } else {
     progress "constraints as read differ from $signed_sdc: MISMATCH"
     incr mismatches
