@@ -40,9 +40,9 @@ for a longer list and ``PATHS_OUT`` for another folder.
 
 On both runs all eight worst slacks (setup and hold, both modes, SS and FF) equal the sign-off's,
 and the constraints as read equal the sign-off's ``effective.sdc`` in all four sessions. On r11 the
-SS file lists the two macro derates in the other order, so the lines are compared sorted. A copy of the
-run whose ``report.json`` was edited to +2.3 ps setup at SS stopped with ``MISMATCH``, and so did one
-whose ``effective.sdc`` had a hold uncertainty of 9 ps.
+SS file lists the two macro derates in the other order, so the lines are compared sorted. A copy of
+the run whose ``report.json`` was edited to +2.3 ps setup at SS stopped with ``MISMATCH``, and so
+did one whose ``effective.sdc`` had a hold uncertainty of 9 ps.
 
 A path falls into the first class that fits:
 
