@@ -12,16 +12,17 @@ differs.
 How the paths were read
 -----------------------
 
-``scripts/path_classes.tcl`` reads a run folder's flat layout (``signoff/ostuni_lr/layout/final.odb``,
-the sign-off's export of ``cts/6_final.odb``) and the sign-off's own extracted parasitics for the
-corner (``signoff/ostuni_lr/parasitics/SS.spef`` or ``FF.spef``). It reads the kit's NLDM views of
-the corner, the sign-off's copy of the SEQ libraries, and the typical-only macro views. The mode's
-SDC (``constraints/ostuni_lr_func.sdc`` or ``ostuni_lr_shift.sdc``) is read from the project's root
-with ``SIGNOFF_MODE``, ``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE`` set, clocks are propagated, the
-analysis is on-chip variation, and the parasitics are read again after the SDC, as sign-off does.
-Each session holds one corner and one mode. It stops with an error when the constraints as read
-differ from the sign-off's ``effective.sdc`` for the same mode and corner, or when its worst setup
-or hold slack differs from the figure in the run's ``report.json``. Run it once for each pair:
+``scripts/path_classes.tcl`` reads a run folder's flat layout
+(``signoff/ostuni_lr/layout/final.odb``, the sign-off's export of ``cts/6_final.odb``) and the
+sign-off's own extracted parasitics for the corner (``signoff/ostuni_lr/parasitics/SS.spef`` or
+``FF.spef``). It reads the kit's NLDM views of the corner, the sign-off's copy of the SEQ libraries,
+and the typical-only macro views. The mode's SDC (``constraints/ostuni_lr_func.sdc`` or
+``ostuni_lr_shift.sdc``) is read from the project's root with ``SIGNOFF_MODE``, ``SIGNOFF_CORNER``
+and ``SIGNOFF_ROLE`` set, clocks are propagated, the analysis is on-chip variation, and the
+parasitics are read again after the SDC, as sign-off does. Each session holds one corner and one
+mode. It stops with an error when the constraints as read differ from the sign-off's
+``effective.sdc`` for the same mode and corner, or when its worst setup or hold slack differs from
+the figure in the run's ``report.json``. Run it once for each pair:
 
 ::
 
@@ -32,11 +33,11 @@ or hold slack differs from the figure in the run's ``report.json``. Run it once 
    done
 
 A session takes about 2 minutes and 2.5 GB with 4 threads. It writes into
-``build/paths/<run folder>/<mode>_<corner>/``: the 200 worst endpoints of each check
-(``setup.tsv``, ``hold.tsv``, one path an endpoint), a row for each class (``*_classes.tsv``), the
-full report of each class's worst path (``setup_<class>.rpt``), the paths that the macro outputs
-launch (``*_from_macros.tsv``), and the constraints as read (``effective.sdc``). Set ``PATHS_COUNT``
-for a longer list and ``PATHS_OUT`` for another folder.
+``build/paths/<run>/<mode>_<corner>/``, where the run is named by its folder: the 200 worst endpoints of each check (``setup.tsv``, ``hold.tsv``, one
+path an endpoint), a row for each class (``*_classes.tsv``), the full report of each class's worst
+path (``setup_<class>.rpt``), the paths that the macro outputs launch (``*_from_macros.tsv``), and
+the constraints as read (``effective.sdc``). Set ``PATHS_COUNT`` for a longer list and ``PATHS_OUT``
+for another folder.
 
 On both runs all eight worst slacks (setup and hold, both modes, SS and FF) equal the sign-off's,
 and the constraints as read equal the sign-off's ``effective.sdc`` in all four sessions. On r11 the
@@ -72,10 +73,10 @@ A path falls into the first class that fits:
 Setup at SS, func
 -----------------
 
-The 200 worst endpoints lie between +1.3 and +59.9 ps on r09, and between +1.8 and +60.1 ps on
-r11. The counts give the endpoints among the 200 worst, r09 first. Depth counts the cells between the launching
-and the capturing register, buffers included. Skew is the capture clock arrival less the launch
-arrival, so a negative skew takes from the setup margin.
+The 200 worst endpoints lie between +1.3 and +59.9 ps on r09, and between +1.8 and +60.1 ps on r11.
+The counts give the endpoints among the 200 worst, r09 first. Depth counts the cells between the
+launching and the capturing register, buffers included. Skew is the capture clock arrival less the
+launch arrival, so a negative skew takes from the setup margin.
 
 .. list-table::
    :header-rows: 1
@@ -178,11 +179,11 @@ The other classes start at +73.5 ps on r09 (+76.6 ps on r11): ``lr_window`` +73.
 (+131.0), ``lr_stripe_store`` +146.6 (+141.6), ``lr_writeback`` +160.9 (+154.8), ``lr_wiener_h``
 +165.0 (+165.6), ``lr_sgr_params`` +610.9 (+608.4) and ``lr_reset_sync`` +866.0 (+865.5).
 
-Three of the six classes in the top 200 share one shape. A window pipeline register (``stage``)
-fans out through placement buffers to 24 to 68 loads, which takes 130 to 430 ps of the path, before
-the arithmetic (box sums, squares, the vertical Wiener fold). The register is clocked through the
-step gate, and the result is captured through the lane's own gate, 65 to 80 ps earlier. The worst
-setup path:
+Three of the six classes in the top 200 share one shape. A window pipeline register (``stage``) fans
+out through placement buffers to 24 to 68 loads, which takes 130 to 430 ps of the path, before the
+arithmetic (box sums, squares, the vertical Wiener fold). The register is clocked through the step
+gate, and the result is captured through the lane's own gate, 65 to 80 ps earlier. The worst setup
+path:
 
 ::
 
@@ -210,10 +211,9 @@ The stream input control (``lr_input``):
 The slow leaf stands 49 um west of its parent, ``clkbuf_3_5__f_clock_tap_ne_net`` at (142.5, 229.8)
 um, which sits east of all eleven of its own loads (x from 88.1 to 139.6 um). The leaf and its 40
 sinks lie at x from 88 to 97 um, so the wire between parent and leaf adds about 50 ps to the leaf's
-stage. A parent near the middle of its loads, or a repeater for the west leaves, would take most
-of that away, and it would also help hold in ``lr_stripe_store`` and ``lr_pass_cursor`` at FF.
-The r11 tree places the two buffers at exactly the same points, and the leaf's stage is again 92.4 ps
-at SS.
+stage. A parent near the middle of its loads, or a repeater for the west leaves, would take most of
+that away, and it would also help hold in ``lr_stripe_store`` and ``lr_pass_cursor`` at FF. The r11
+tree places the two buffers at exactly the same points, and the leaf's stage is again 92.4 ps at SS.
 
 The stream input, timed from the mean clock arrival (here ``job_entry[168]``):
 
@@ -238,12 +238,12 @@ The stripe read, from the macro and through the word select:
 Hold at FF, func and shift
 --------------------------
 
-On each run the two modes give the same hold paths and the same slacks to 0.1 ps. The sign-off's copy of the
-SEQ libraries checks hold at both the data and the scan input of a scan flop in either mode, and the
-case analysis on ``scan_en`` and ``test_mode`` changes none of these paths. The 200 worst endpoints lie between +4.1 and +13.2 ps on r09, and between +4.7 and +12.8 ps on
-r11. Skew is again the capture arrival less
-the launch arrival, so here a positive skew takes from the margin. Hold uncertainty is 8 ps on every
-path.
+On each run the two modes give the same hold paths and the same slacks to 0.1 ps. The sign-off's
+copy of the SEQ libraries checks hold at both the data and the scan input of a scan flop in either
+mode, and the case analysis on ``scan_en`` and ``test_mode`` changes none of these paths. The 200
+worst endpoints lie between +4.1 and +13.2 ps on r09, and between +4.7 and +12.8 ps on r11. Skew is
+again the capture arrival less the launch arrival, so here a positive skew takes from the margin.
+Hold uncertainty is 8 ps on every path.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,8 @@ The worst hold path, a scan stitch:
    +0.0080 clock uncertainty, -0.0059 clock reconvergence pessimism, +0.0073 hold
    0.0041 slack (MET)
 
-The worst hold path on r11, where launch and capture share the leaf ``clkbuf_leaf_34_clock_tap_ne_net``:
+The worst hold path on r11, where launch and capture share the leaf
+``clkbuf_leaf_34_clock_tap_ne_net``:
 
 ::
 
@@ -389,20 +390,20 @@ Estimates from the memory views
 The two macros have only a typical Liberty view, which the SDC derates by +10% late and -10% early
 at every corner. Every slack above on a path that starts or ends at a macro is therefore an
 estimate, and so in practice is every slack at SS or FF that touches one: the SRAM read classes (the
-access time of 218 ps becomes 239.8 ps at SS and 196.2 ps at FF), the window read-modify-write and the
-stripe write (a setup and hold time of 50 ps at every corner, not derated). The worst window
+access time of 218 ps becomes 239.8 ps at SS and 196.2 ps at FF), the window read-modify-write and
+the stripe write (a setup and hold time of 50 ps at every corner, not derated). The worst window
 read-modify-write hold is +5.6 ps on r09 and +5.4 ps on r11, 1.5 and 0.7 ps from the design's worst
-hold, so a real FF view of the window macro could move the worst hold to the window address bus. The other classes neither start
-nor end at a macro.
+hold, so a real FF view of the window macro could move the worst hold to the window address bus. The
+other classes neither start nor end at a macro.
 
 Not read
 --------
 
 Setup was read at SS only, and hold at FF only. The files for setup at FF, hold at SS and shift mode
-at SS were written, but not classified here (the worst setup in shift mode at SS is +401.3 ps on
-r09 and +397.8 ps on r11, on the ``wb_id`` strap). TT was not run. Recovery, removal, pulse width and the electrical checks were
-not read. The classes on r11 were compared with r09 by their worst slack and count, and only the worst
-scan stitch, the clock placement of the slow leaf and the paths quoted for r11 were read again on
-its reports. The slow leaf's wire delay of about 50 ps is inferred from the positions and the stage
-delays, not read from the parasitics. No figure here comes from a macro view other than the typical
-one.
+at SS were written, but not classified here (the worst setup in shift mode at SS is +401.3 ps on r09
+and +397.8 ps on r11, on the ``wb_id`` strap). TT was not run. Recovery, removal, pulse width and
+the electrical checks were not read. The classes on r11 were compared with r09 by their worst slack
+and count, and only the worst scan stitch, the clock placement of the slow leaf and the paths quoted
+for r11 were read again on its reports. The slow leaf's wire delay of about 50 ps is inferred from
+the positions and the stage delays, not read from the parasitics. No figure here comes from a macro
+view other than the typical one.
