@@ -33,11 +33,11 @@ the figure in the run's ``report.json``. Run it once for each pair:
    done
 
 A session takes about 2 minutes and 2.5 GB with 4 threads. It writes into
-``build/paths/<run>/<mode>_<corner>/``, where the run is named by its folder: the 200 worst endpoints of each check (``setup.tsv``, ``hold.tsv``, one
-path an endpoint), a row for each class (``*_classes.tsv``), the full report of each class's worst
-path (``setup_<class>.rpt``), the paths that the macro outputs launch (``*_from_macros.tsv``), and
-the constraints as read (``effective.sdc``). Set ``PATHS_COUNT`` for a longer list and ``PATHS_OUT``
-for another folder.
+``build/paths/<run>/<mode>_<corner>/``, where the run is named by its folder: the 200 worst
+endpoints of each check (``setup.tsv``, ``hold.tsv``, one path an endpoint), a row for each class
+(``*_classes.tsv``), the full report of each class's worst path (``setup_<class>.rpt``), the paths
+that the macro outputs launch (``*_from_macros.tsv``), and the constraints as read
+(``effective.sdc``). Set ``PATHS_COUNT`` for a longer list and ``PATHS_OUT`` for another folder.
 
 On both runs all eight worst slacks (setup and hold, both modes, SS and FF) equal the sign-off's,
 and the constraints as read equal the sign-off's ``effective.sdc`` in all four sessions. On r11 the
