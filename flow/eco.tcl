@@ -28,9 +28,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -field
 
 # Swap the cells of the failing setup paths to the fastest flavour
 # The three flavours of a cell share one layout, so a swap keeps every pin and wire in place and the
-# extraction stays valid. Registers keep their flavour, so that no launch gets faster for hold. The
-# resizer cannot do this on extracted wires alone: with the incremental global router started it
-# stops on nets whose guides it cannot rebuild (RSZ-0074), and without it it crashed (r08).
+# extraction stays valid. Registers keep their flavour, so that no launch gets faster for hold.
 proc swap_setup_paths {rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set swapped 0
@@ -53,6 +51,45 @@ proc swap_setup_paths {rounds} {
   }
 }
 
+# Buffer the hold endpoints that repair_timing left
+# repair_timing -hold can leave a few endpoints (RSZ-0064). A buffer ahead of the endpoint's pin mends
+# them, where setup has room for it.
+proc buffer_hold_endpoints {rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max 0] {
+      lappend pins [get_property $end endpoint]
+    }
+    set buffered 0
+    set skipped 0
+    foreach pin $pins {
+      if {[get_property $pin slack_max] < 20} {
+        incr skipped
+        continue
+      }
+      insert_buffer -load_pins [get_full_name $pin] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name hold_eco -net_name hold_eco
+      incr buffered
+    }
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "hold round %d: %d buffers, %d endpoints without setup room, hold %.1f ps" \
+      $round $buffered $skipped $slack]
+    if {!$buffered || $slack >= 0} break
+  }
+}
+
+# Print the setup misses at SS and the hold misses at FF
+proc report_misses {name} {
+  set figures {}
+  foreach min_max {max min} {
+    lappend figures [sta::time_sta_ui [sta::worst_slack_cmd $min_max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]] [sta::endpoint_violation_count $min_max]
+  }
+  puts [format "%s: setup %.1f ps, TNS %.1f ps, %d endpoints; hold %.1f ps, TNS %.1f ps, %d endpoints" \
+    $name {*}$figures]
+}
+
 if {$setup_slack < 0} {
   swap_setup_paths 5
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -65,30 +102,48 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   write_db $back_end/5_3_eco.odb
   file copy -force $back_end/5_2_route.spef $back_end/5_3_eco.spef
 } else {
+  report_misses "before the repair"
+
   # Note every cell's place and master
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  # Repair setup at SS, then hold at FF, on the extracted wires
+  # Start the incremental router on the stored global routes
+  # The resizer buffers a net along its global route. On a routed design -start_incremental only sets
+  # up the router's grid and leaves every route empty, so on r08 the resizer stopped on the first net
+  # it tried to buffer (RSZ-0074, route found to 1 of 13 pins). Loading the guides that the global
+  # route stage stored in the database gives each net its route again.
+  set_routing_layers -signal M2-M6 -clock M5-M6
+  set_global_routing_layer_adjustment M2-M6 0.15
   global_route -start_incremental
+  if {![grt::have_routes]} {
+    error "$back_end/5_2_route.odb holds no global routes"
+  }
+
+  # Repair setup at SS, then hold at FF
+  # The nets that the resizer changes are estimated on their new global routes, and the rest keep
+  # their extraction.
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 5
+  buffer_hold_endpoints 3
+  report_misses "after the repair, estimated on the changed nets"
 
   # Legalize with the unchanged cells locked, so that only new and resized cells move
+  # The tap cells and the macros were locked before and stay locked.
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
         && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 
   # Take out the wires of every net on a changed cell
@@ -114,12 +169,15 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   puts "$changed new, resized or moved cells, [dict size $touched] nets to route again"
 
   # Route the changed nets
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  # The incremental route is allowed congestion: it counts the stored guides as the usage of the
+  # untouched nets and stopped on it (GRT-0116, r10), while the detailed router finds the real tracks.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
   detailed_route -output_drc $reports/eco_drc.rpt -output_maze $back_end/eco_maze.log \
     -droute_end_iter 30 -verbose 1
   puts "detailed route violations after the repair: [drt::detailed_route_num_drvs]"
   write_db $back_end/5_3_eco.odb
   extract_routes $back_end/5_3_eco.spef
+  report_misses "after the repair, extracted"
 }
 
 # Report the repaired design
