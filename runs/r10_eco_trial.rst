@@ -20,8 +20,10 @@ instead of 8. Every figure below is timed against that trial SDC, not against th
    new cells            3,032 buffers (3,031 BUFx2, one BUFx6f) and 3 cells to SLVT
    legalization         3,035 cells legalized, moved at most 19.2 um, no failure
    reroute              6,055 nets routed again; incremental global route congested (GRT-0115)
-   detailed route       pin access 13 min (4,284 pins), then the first pass: 0 violations at 10%
-   run                  killed for memory in the first detailed-routing pass, 27.1 GB at 1,470 s
+   detailed route       pin access 11 to 13 min, 1,240,282 guides read (every net), track
+                        assignment of 966,000 wires; first pass at 20% with 0 violations
+   run                  killed for memory twice in the router's first pass: 27.1 GB at 1,470 s,
+                        then 37.9 GB at 1,388 s (20% of the pass); no 5_3_eco.odb written
 
 Cause of RSZ-0074
 -----------------
@@ -63,7 +65,9 @@ detailed-routing window of another run:
    5  the whole stage
       killed for memory (exit 137) at 10% of the router's first pass, 1,470 s in, at a peak of
       27.1 GB, while the sign-off of another run took the rest of the machine
-   6  the whole stage again, once memory was free
+   6  the whole stage again, started with 36 GB free
+      killed for memory (exit 137) at 20% of the router's first pass, 1,388 s in, at a peak of
+      37.9 GB
 
 The incremental route counts the stored guides as the usage of every untouched net, which puts some
 gcells over capacity. It is allowed to finish congested, and the detailed router is left to find
@@ -82,7 +86,7 @@ have freed them; it now frees only the cells it locked. The step that buffers ho
 Results
 -------
 
-The figures before detailed routing are the stage's own lines, the same in attempts 4 and 5:
+The figures before detailed routing are the stage's own lines, the same in attempts 4 to 6:
 
 .. list-table::
    :header-rows: 1
@@ -116,18 +120,31 @@ The hold repair's own count (599) and the new cells in the database (3,032 buffe
 the setup repair) disagree, and the difference was not traced. The new buffers add 0.8% of area by
 the tool's count.
 
+Detailed routing of the ECO
+---------------------------
+
+The ECO's detailed route does not fit on this machine as the stage stands. Its memory climbed to
+18.2 GB at 10% of the first pass and 34.3 GB at 20%, where the full r09 route stood at 13.1 and 25.3
+GB, and the kernel ended it twice. The router read 1,240,282 guides (the full r09 route read
+1,198,421) and assigned tracks to about 966,000 wires, so it takes up every net of the design, and
+not only the 6,055 whose wires were taken out. The incremental global route writes guides for all
+nets when it ends, and the detailed router routes every net that has guides, on top of the wires
+already there.
+
+A way out that was not tried is to take the guides off every net that keeps its wires before
+``detailed_route``, so that the router sees only the changed nets. Whether this version of the router
+accepts a wired net without guides is not known.
+
 Not checked
 -----------
 
-The extracted timing after the repair, the router's markers after detailed routing, the runtime and
-peak memory of a complete stage, and sign-off's own timing of the result are not known: the fifth
-attempt was killed in the router's first pass, and the sixth was still waiting for memory when this
-record was written. The router had found no violation at 10% of its first pass. Its memory rose from
-7.5 GB to 27 GB within that pass's first 2.3 minutes, against 13 GB at the same point of the full r09
-route, so an ECO reroute of this design needs about as much memory as a full route and the machine
-to itself.
+The extracted timing after the repair, the router's markers, the runtime and peak memory of a
+complete stage, and sign-off's own timing of a result are not known, since no attempt got past the
+router's first pass. The router had found no violation at 20% of that pass. Sign-off timing
+(``signoff run --only timing``) was not run, since there was no ECO database to finish.
 
-Detailed routing repeats pin access for every instance (13 minutes at 4 threads) however small the
-change. DRT-1231 on untouched nets, which ECOs on other designs have met, did not occur before the
-kill, and the stage has no step for it. The leftover-hold step is checked only on the probe, since
-``repair_timing`` left nothing in the trial.
+Detailed routing repeats pin access for every instance (11 to 13 minutes at 4 threads) however small
+the change. DRT-1231 on untouched nets, which ECOs on other designs have met, did not occur before
+the kills, and the stage has no step for it. The leftover-hold step is checked only on the probe,
+since ``repair_timing`` left nothing in the trial. The stage's branch for a design that meets both
+setup and hold, and its swap path, were not rerun after the change; their commands are unchanged.
