@@ -108,3 +108,12 @@ something follows the table.
      - not reached
      - +0.8% (3,032 buffers)
      - ``r10_eco_trial.rst``
+   * - r11
+     - GDS from a clean checkout (``make signoff``), complete sign-off and own checks
+     - +1.8 (extracted, SS; sign-off slack)
+     - 0
+     - +4.7
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 17,367 (sign-off cell area)
+     - ``r11_clean_rebuild.rst``

@@ -8,11 +8,11 @@ ostuni_lr,core_area_um2,45817.3
 ostuni_lr,die_area_um2,46765.9
 ostuni_lr,excepted_endpoints,1168
 ostuni_lr,exceptions,12
-ostuni_lr,hold_slack_ns,0.004124
+ostuni_lr,hold_slack_ns,0.004658
 ostuni_lr,max_delays_ns,1.5
 ostuni_lr,period_ns,1
-ostuni_lr,power_mw,109.796
-ostuni_lr,setup_slack_ns,0.00128
+ostuni_lr,power_mw,109.797
+ostuni_lr,setup_slack_ns,0.001796
 ostuni_lr,synth_cells,124823
 ostuni_lr,timed_endpoints,62470
-ostuni_lr,wire_length_um,679984
+ostuni_lr,wire_length_um,679990
