@@ -307,8 +307,14 @@ those straps (``signoff/ostuni_lr.power.toml``, written by ``scripts/power_sourc
 A bump on the die's edge, such as the VSS column on the west edge, is shared with the neighbour and
 feeds only the straps under the part of its pad over this die. The bump pitch, pad size and alignment
 are this project's assumptions; the requirements do not give the chip's bumps. Note that the die is not
-a whole number of bump pitches wide, so the eight instances of a row sit at different offsets to the
-chip's bumps, and only this one alignment is analysed.
+a whole number of bump pitches wide, so instance k of a row sits (176.742 k) mod 50 um further east
+against the chip's bumps than instance 0, while every instance shares the y alignment. On r09's layout
+the drop stays within 2% only where each rail has a bump column within about 30 um of both die edges,
+where the window macros stand. Five of the eight alignments of a row miss that, and the worst
+(instance 3, 30.226 um) reaches 2.61% on VDD (``runs/ir_alignment.rst``). By interpolation between
+runs, no position of the whole row keeps all eight within 2%, so the grid at the edge macros or the
+chip's bumps must change. ``POWER_SHIFT_X`` and ``POWER_SHIFT_Y`` (um) move the bump grid for such a
+study.
 
 RTL freeze
 ----------
