@@ -1,4 +1,5 @@
 name,figure,value
+ostuni_lr,bench_bus_latency_cycles,2
 ostuni_lr,bench_cycles,93766
 ostuni_lr,bench_lane_rate_permille,829
 ostuni_lr,bench_sbrow1_end_ns,58166
