@@ -240,6 +240,152 @@ height and on the same layer on both edges, alternating M4 and M6, and the port 
 few microns of their pins. Pins, macros, blockages and the grid are placed by scripts that find objects
 by query.
 
+Port registers
+~~~~~~~~~~~~~~
+
+The port registers of an input are the first registers that it reaches through any logic, and those of
+an output are the last registers before it, as the clock report finds them. The bus ports reach their
+registers through the port buffer alone, and the CDEF inputs through the write multiplexer of their
+input slot. ``scripts/port_distance.tcl`` gives the Manhattan distance from each port register's centre
+to the centre of its pin. On the signed-off layout of r09 the distances are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Registers
+     - Min (um)
+     - Median (um)
+     - Max (um)
+   * - ``cdef_data``
+     - north
+     - 140
+     - 2.9
+     - 14.6
+     - 89.4
+   * - ``cdef_valid``
+     - north
+     - 145
+     - 3.1
+     - 16.8
+     - 93.0
+   * - ``cdef_last``
+     - north
+     - 6
+     - 19.9
+     - 25.5
+     - 29.0
+   * - ``cdef_ready``
+     - north
+     - 2
+     - 26.7
+     -
+     - 234.2
+   * - ``wb_in``
+     - west
+     - 288
+     - 1.8
+     - 1.9
+     - 3.3
+   * - ``wb_out``
+     - east
+     - 288
+     - 1.8
+     - 1.9
+     - 3.3
+   * - ``lr_error``
+     - south
+     - 1
+     - 273.5
+     -
+     - 273.5
+   * - ``scan_in``
+     - south
+     - 16
+     - 3.8
+     - 20.9
+     - 38.2
+   * - ``scan_out``
+     - south
+     - 16
+     - 12.7
+     - 19.7
+     - 43.6
+   * - ``rst_n`` (synchronizer)
+     - south
+     - 2
+     - 115.1
+     -
+     - 116.0
+
+A register that several ports of one interface reach counts once, at its nearest pin, and the three
+CDEF input rows share most of their 152 registers. ``wb_id`` is a strap with no port budget and is left
+out. The bus port registers are fixed beside their pins during global placement and stay within 3.3 um.
+
+Four stream port registers stood far off. The copies of the head beat for bits 10, 13, 14 and 15
+(``u_feed.u_input.head_beat``) were placed 76 to 93 um from their pins, about 70 um south of the other
+stream port registers, at the foot of the CDEF channel. Each of them drives only four or five gates of
+the unit checks (``unit_first_a``, ``unit_first_b``, ``unit_second_a``), which are placed below the
+stripe macros, while its input is a single net from the slot multiplexer near the pins. The other bits
+of the head beat drive a buffer towards their loads and stayed near the pins. Both paths of the four
+had slack at placement (about 100 ps into the register, over 700 ps out of it), so timing-driven
+placement left them where the wirelength put them, and the placement script held no stream port
+register. Neither a macro keep-out nor the scan order is involved, because the chains are stitched after
+global placement. On r09 these four registers needed a clock tap of their own, and once routed the
+paths into them kept only 29 to 69 ps of setup slack at SS.
+
+Three south figures follow from the pin plan rather than from placement. The ``lr_error`` register stands
+with the input parser in the north, the reset synchronizer stands near the middle of the south half,
+where it drives the reset tree, and ``cdef_ready`` is also reached from the second synchronizer stage.
+On the routed r09 layout at SS, ``lr_error`` has 303 ps of setup slack, ``cdef_ready`` 114 ps on its path
+from the synchronizer, and ``rst_n`` 424 ps against its 500 ps bound. The scan chain ends are placed up
+to 44 um from their pins and are timed in the shift mode at 100 MHz.
+
+Global placement therefore pulls every stream port register that ends more than 20 um from the median
+of all stream port registers back to that median, and legalization finds it a site there. The rule
+finds the registers by the clock tree stage's own query, so it needs no list of names. Run from the
+r09 power grid with four threads, the placement stages reproduce the r09 placement exactly without the
+rule. With it, exactly the four copies of the head beat move and the rest of the placement is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement from the r09 grid)
+     - Without the pull
+     - With the pull
+   * - Farthest stream port register from its pin
+     - 93.0 um
+     - 30.4 um
+   * - Stream port tap groups within 30 um
+     - 2 (148 and 4 registers)
+     - 1 (152 registers)
+   * - Setup at SS after placement
+     - +21.5 ps, TNS 0
+     - +21.5 ps, TNS 0
+   * - Setup slack into the four copies, at placement
+     - +99 to +117 ps
+     - +178 to +183 ps
+   * - Legalized wirelength
+     - 549,085 um
+     - 549,229 um
+   * - Stream port taps built by the tree stage
+     - 2 (16 and 2 leaves)
+     - 1 (16 leaves)
+   * - Stream port register arrivals after the tree stage (estimate)
+     - 310.9 to 315.7 ps
+     - 311.5 to 314.8 ps
+   * - Setup and hold after the tree stage
+     - +12.2 ps, +8.3 ps
+     - +12.2 ps, +8.3 ps
+
+The tree stage figures without the pull are those of r09, whose placement is the same. The tree stage
+still makes one tap for each group within 30 um, which now finds a single group.
+
+A fence region for the stream port registers was tried as well. It held them within 18 um of their
+pins, but the placer's routability phase then started early, inflated the cells by 26% and lengthened
+the wiring by 14%, so it was not kept.
+
 Clock tree
 ----------
 
