@@ -247,7 +247,8 @@ The port registers of an input are the first registers that it reaches through a
 an output are the last registers before it, as the clock report finds them. The bus ports reach their
 registers through the port buffer alone, and the CDEF inputs through the write multiplexer of their
 input slot. ``scripts/port_distance.tcl`` gives the Manhattan distance from each port register's centre
-to the centre of its pin. On the signed-off layout of r09 the distances are:
+to the centre of its pin, for the database that ``PORT_DATABASE`` names, and ``PORT_LIST`` names a file
+for the whole list. On the signed-off layout of r09 the distances are:
 
 .. list-table::
    :header-rows: 1

@@ -85,6 +85,14 @@ for {set bit 0} {$bit < $bus_bits} {incr bit} {
 }
 puts "holding [llength $port_registers] bus port registers beside their pins"
 
+# Place
+global_placement -timing_driven -routability_driven -density 0.62 -force_center_initial_place
+
+# Release the port registers
+foreach register $port_registers {
+  $register setPlacementStatus PLACED
+}
+
 # Find the stream port registers
 # These are the first registers behind the CDEF inputs, as the clock tree stage finds them.
 set stream_registers [dict create]
@@ -96,25 +104,18 @@ foreach pin [get_fanout -from [get_ports {cdef_data[*] cdef_valid cdef_last}] -e
 }
 set stream_registers [dict keys $stream_registers]
 
-# Place
-global_placement -timing_driven -routability_driven -density 0.62 -force_center_initial_place
-
-# Release the port registers
-foreach register $port_registers {
-  $register setPlacementStatus PLACED
-}
-
 # Pull stray stream port registers back to the others
-# A stream port register with few loads can follow them far from its pin. The copy of the head beat
-# stood 70 um south in r09 and needed a clock tap of its own. Each register more than 20 um from the
-# median of all of them moves to that median, and legalization finds it a site there. Both of its
-# paths keep hundreds of ps of slack.
+# A stream port register with few loads can follow them far from its pin. Four copies of the head
+# beat stood 70 um south in r09 and needed a clock tap of their own. Each register more than 20 um
+# from the median of all of them moves to that median, and legalization finds it a site there. Moved,
+# the four kept over 170 ps of setup slack on both sides at placement.
 set centres [lmap register $stream_registers {
   set box [$register getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }]
-set median_x [lindex [lsort -integer [lmap centre $centres {lindex $centre 0}]] [expr {[llength $centres] / 2}]]
-set median_y [lindex [lsort -integer [lmap centre $centres {lindex $centre 1}]] [expr {[llength $centres] / 2}]]
+set middle [expr {[llength $centres] / 2}]
+set median_x [lindex [lsort -integer [lmap centre $centres {lindex $centre 0}]] $middle]
+set median_y [lindex [lsort -integer [lmap centre $centres {lindex $centre 1}]] $middle]
 set reach [ord::microns_to_dbu 20.0]
 set row_y [expr {[$core yMin] + ($median_y - [$core yMin]) / $row_height * $row_height}]
 set pulled 0
@@ -127,8 +128,8 @@ foreach register $stream_registers centre $centres {
   $register setLocation [expr {$median_x - [[$register getMaster] getWidth] / 2}] $row_y
   incr pulled
 }
-puts [format "pulled %d of %d stream port registers to (%.1f, %.1f) um" $pulled [llength $stream_registers] \
-  [ord::dbu_to_microns $median_x] [ord::dbu_to_microns $median_y]]
+puts [format "pulled %d of %d stream port registers to (%.1f, %.1f) um" $pulled \
+  [llength $stream_registers] [ord::dbu_to_microns $median_x] [ord::dbu_to_microns $median_y]]
 
 # Stitch the scan chains by location
 source $::env(SCAN_STITCH)
