@@ -418,6 +418,12 @@ rule. With it, exactly the four copies of the head beat move and the rest of the
 The tree stage figures without the pull are those of r09, whose placement is the same. The tree stage
 still makes one tap for each group within 30 um, which now finds a single group.
 
+Release 1.0 (run r11) was built before the pull was added, so its four head-beat registers stand where
+r09 had them and have a clock tap of their own. The pull has been run through placement and the clock
+tree stage only: global and detailed routing, extraction and sign-off of a placement with it are the
+next rebuild's work, and the 25 ps lead of the stream port taps, read with two taps, is to be checked
+again with one.
+
 A fence region for the stream port registers was tried as well. It held them within 18 um of their
 pins, but the placer's routability phase then started early, inflated the cells by 26% and lengthened
 the wiring by 14%, so it was not kept.
@@ -435,7 +441,7 @@ Leaves take at most 40 registers within 40 um, and a leaf left with more registe
 refinement is split in two, to keep clock-pin slew under the 60 ps that sign-off allows at TT.
 The tree stage brings each branch to the mean arrival with delay buffers on placement parasitics;
 a memory branch's delay buffers stand at the memory end. The stream port registers get one tap for
-each group within 30 um, since a few of them stand 70 um south of the rest. Note that the placement
+each group within 30 um, since stray ones stood 70 um south of the rest up to release 1.0. Note that the placement
 estimate overstates the delay of long trunk wires, but not of the delay buffers that make up the
 stream port branches: those registers arrived 34 ps after the mean once routed (r07), where the tree
 stage had them 9 ps late. Their taps are therefore balanced to 25 ps ahead of the mean.

@@ -116,9 +116,10 @@ dict set branches port_e $east_tap
 
 # Build the stream port branch
 # The registers behind the CDEF pins stand in the middle channel far from the lanes, so they get a
-# tap of their own at the depth of the quadrant taps. A few of them sit 70 um further south beside
-# the logic they feed. On the shared tap they hung on a leaf 65 um from its parent and arrived 20 ps
-# after the others (r07), so every group of them within 30 um of its first register gets a tap.
+# tap of their own at the depth of the quadrant taps. Up to release 1.0 a few of them sat 70 um further
+# south beside the logic they feed. On the shared tap they hung on a leaf 65 um from its parent and
+# arrived 20 ps after the others (r07), so every group of them within 30 um of its first register gets
+# a tap.
 set north_net [clock_buffer clock_north $trunk_net $centre_x $centre_y]
 set reach [ord::microns_to_dbu 30.0]
 set north_x [median [lmap iterm $north_pins {lindex [iterm_location $iterm] 0}]]
