@@ -5,7 +5,8 @@ Ostuni-LR (``ostuni_lr``) is one flat ASAP7 macro that applies AV1 loop restorat
 of a frame at 1.0 GHz. You place eight instances in a row, abutted west to east. The write-back bus
 enters each instance on its west edge and leaves on its east edge, so neighbouring instances meet pin
 to pin and the bus needs no routing between them. The ports and protocols are in the interface document.
-Every figure here comes from the signed-off run r09.
+Every figure here comes from the signed-off run r11 (release 1.0) unless it names another run. Runs r09
+and r11 share the floorplan, pins, grid and placement exactly.
 
 Outline and placement
 ---------------------
@@ -14,7 +15,7 @@ Outline and placement
    :header-rows: 1
 
    * - Item
-     - Value (r09)
+     - Value (r11)
    * - Die
      - 176.742 x 264.600 um (46,766 um2)
    * - Core
@@ -48,7 +49,7 @@ the same layer, so the east pin of one instance touches the west pin of the next
 
    * - Bits
      - Layer
-     - Centre height from the die's south edge (um, r09)
+     - Centre height from the die's south edge (um, r11)
    * - Even bits, ``i = 2k``
      - M4
      - 7.980 + 0.384 k (7.980 for bit 0, 62.892 for bit 286)
@@ -70,7 +71,7 @@ the west.
 
    * - Pins, west to east
      - Layer
-     - Centre from the die's west edge (um, r09)
+     - Centre from the die's west edge (um, r11)
    * - ``cdef_data[0]`` to ``cdef_data[31]``
      - M5
      - 85.116 + 0.192 i (91.068 for bit 31)
@@ -87,7 +88,7 @@ All south pins are on M5.
    :header-rows: 1
 
    * - Pin
-     - Centre from the die's west edge (um, r09)
+     - Centre from the die's west edge (um, r11)
      - Note
    * - ``clk``
      - 2.988
@@ -126,7 +127,7 @@ through its own M9 straps.
      - Direction
      - Width (um)
      - Pitch per rail (um)
-     - Centre lines (um, r09)
+     - Centre lines (um, r11)
      - Straps
    * - M8
      - horizontal
@@ -144,12 +145,12 @@ through its own M9 straps.
 The M9 straps run from y = 1.071 um to 263.829 um (VSS) and 263.529 um (VDD). The M8 straps run from
 x = 1.780 to 175.180 um (VSS) and 3.130 to 173.830 um (VDD). The settings are those of
 ``flow/pdn.tcl``, whose offsets (2.849 um on M8, 1.0 um on M9) run from the core edge to the first VSS
-centre line. The centre lines are read from the r09 database.
+centre line. The centre lines are read from the r11 database.
 
 Bumps
 ~~~~~
 
-The static drop analysis of r09 assumed the bumps below, each a 16 um square pad joined to every M9
+The static drop analysis of r11 assumed the bumps below, each a 16 um square pad joined to every M9
 strap of its rail beneath it. The feed points are in ``signoff/ostuni_lr.power.toml``, which
 ``scripts/power_sources.tcl`` writes from the grid (760 points for VDD, 903 for VSS). Positions are
 bump centres relative to the instance's origin.
@@ -173,20 +174,69 @@ bump centres relative to the instance's origin.
      - 0, 50, 100, 150, 200, 250
      - 24
 
-This grid and alignment is a requirement on the chip, because the drop figures below hold only for an
-instance fed by bumps at least this dense and aligned this way. A bump on an edge (the VSS column at x = 0 and
-the VSS row at y = 0) feeds only the straps under the part of its pad that lies over the die.
+The drop figures below hold for an instance fed by bumps at least this dense and aligned this way. A
+bump on an edge (the VSS column at x = 0 and the VSS row at y = 0) feeds only the straps under the
+part of its pad that lies over the die.
 
-Note that the pattern cannot repeat along the row. The die is not a whole number of bump pitches wide,
-so on a uniform 50 um chip grid that gives instance 0 the analysed alignment, instance ``k`` is offset
-from it by 176.742 k mod 50 um in x (0, 26.742, 3.484, 30.226, 6.968, 33.710, 10.452 and 37.194 um). The VDD column
-at x = 175 um would also overlap the eastern neighbour's VSS column at its own x = 0. Only the
-alignment above was analysed, so you must analyse the drop again with the chip's bump map.
+The pattern cannot repeat along the row. The die is not a whole number of bump pitches wide, so on a
+uniform 50 um chip grid that gives instance 0 the analysed alignment, instance ``k`` is offset from it
+by 176.742 k mod 50 um in x. Sign-off's drop check was run at each of those offsets on the r09 layout,
+whose grid, placement and drop at instance 0 equal r11's (``runs/ir_alignment.rst``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r09, typical corner, 0.7 V)
+   * - Instance
+     - x offset (um)
+     - VDD (%)
+     - VSS (%)
+   * - 0
+     - 0
+     - 1.645
+     - 1.579
+   * - 1
+     - 26.742
+     - 1.741
+     - 1.288
+   * - 2
+     - 3.484
+     - 1.353
+     - 1.730
+   * - 3
+     - 30.226
+     - 2.610
+     - 1.102
+   * - 4
+     - 6.968
+     - 1.205
+     - 2.481
+   * - 5
+     - 33.710
+     - 2.479
+     - 1.065
+   * - 6
+     - 10.452
+     - 1.151
+     - 2.349
+   * - 7
+     - 37.194
+     - 2.305
+     - 1.076
+
+On a uniform 50 um grid, five of the eight instances exceed the 2% limit on one rail, the worst by
+0.61 points (2.610% on VDD at instance 3, at the window macro on the west edge). The worst point is
+always a window macro, and these stand against the west and east edges. Every alignment that passed
+had a bump column of each rail within 30 um of both edges of the instance, and every one that failed
+left a rail with its nearest column 38 to 45 um from one edge. You must therefore give every instance
+a bump column of each rail within 30 um of its west edge and of its east edge, for example with the
+analysed columns repeated for each instance, or analyse the drop again with your bump map. The y
+alignment is common to the row and only the analysed one was run. If the chip takes part of the 2%
+for its own grid, the margins shrink further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r11, typical corner, 0.7 V)
      - Value
      - Limit
    * - Static drop, VDD
@@ -214,9 +264,9 @@ macro counts more than the locked figure.
 Routing over the array
 ----------------------
 
-The block's signals use M1 to M6 only (r09 routing check). M7 carries no signal and no strap, so you can
+The block's signals use M1 to M6 only (r11 routing check). M7 carries no signal and no strap, so you can
 route over the row on M7. The abstract blocks M1 to M6, M8 and M9 over the whole die, and on M7 only
-the landing pads of the M6-to-M9 power via stacks (12,642 rectangles of about 0.5 x 0.26 um, r09). The
+the landing pads of the M6-to-M9 power via stacks (12,642 rectangles of about 0.5 x 0.26 um, r11). The
 pads stand in columns under the M9 straps, one column every 1.35 um, alternately VDD and VSS, which
 leaves gaps of about 0.83 um between columns for vertical M7 routing.
 
@@ -232,43 +282,43 @@ their arcs, so your tree treats ``clk`` as a plain sink.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r09 clock report, routed, func mode)
+   * - Figure (r11 clock report, routed, func mode)
      - SS
      - TT
      - FF
      - Limit
    * - Insertion to the latest register (ps)
-     - 318.4
-     - 267.9
-     - 245.2
+     - 317.5
+     - 267.0
+     - 244.2
      - 350
    * - Mean register arrival (ps)
-     - 274.5
-     - 224.6
-     - 200.6
+     - 274.0
+     - 224.2
+     - 200.1
      -
    * - Skew over 14,928 registers (ps)
-     - 75.3
-     - 70.1
+     - 75.4
+     - 70.2
      - 69.5
      - 80
    * - West against east port registers (ps)
-     - 5.0
+     - 5.1
      - 5.0
      - 5.2
      - 25
    * - Port registers against the mean (ps)
-     - 13.8
-     - 13.6
-     - 15.5
+     - 12.6
+     - 13.5
+     - 15.4
      - 20
    * - Mean arrival at the ten macro clock pins (ps), an estimate
-     - 277.1
-     - 226.4
-     - 200.0
+     - 277.5
+     - 226.8
+     - 200.3
      -
 
-The clock-pin slew at TT is 58.4 ps against the sign-off limit of 60 ps (r09).
+The clock-pin slew at TT is 58.5 ps against the sign-off limit of 60 ps (r11).
 
 Arrival window between neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,7 +326,7 @@ Arrival window between neighbours
 Each hop from ``wb_out`` of one instance to ``wb_in`` of the next is a register-to-register path, so
 its setup and hold depend on the clock edges at the two ``clk`` pins. The window is given in the table
 below, as the time by which the clock at the eastern instance's ``clk`` pin may follow or lead the clock
-at its western neighbour's pin. It comes from the r09 abutment check, which joins two instances through
+at its western neighbour's pin. It comes from the r11 abutment check, which joins two instances through
 the SS and FF timing models with both ``clk`` pins on one net, a 5 um hop wire, 30 ps setup and 8 ps
 hold uncertainty, and 5% derates. A later eastern clock uses up hold slack and an earlier one uses up
 setup slack.
@@ -284,17 +334,22 @@ setup slack.
 .. list-table::
    :header-rows: 1
 
-   * - Eastern ``clk`` against western ``clk`` (r09)
+   * - Eastern ``clk`` against western ``clk`` (r11)
      - Bound
      - Set by
    * - Later by at most
-     - 85.6 ps
-     - Hold at FF (185.9 ps at SS)
+     - 85.5 ps
+     - Hold at FF (185.8 ps at SS)
    * - Earlier by at most
-     - 649.5 ps
-     - Setup at SS (798.7 ps at FF)
+     - 649.7 ps
+     - Setup at SS (798.8 ps at FF)
 
-The TT corner lies between the two and was not checked separately.
+``scripts/abutment_window.tcl`` derives the window from the worst slacks and times the joined pair
+with the eastern clock moved to each edge and 1 ps beyond it, where the hop must fail. The TT corner
+lies between the two and was not checked separately. The models carry the eastern instance's own
+clock tree inside its setup and hold arcs, and the 5% derates do not reach those arcs. If your timing
+derates the block's tree late by 5%, take about 72 ps as the later bound (``runs/abutment.rst``). A
+clock that runs east to west along the row suits the bus better than one that runs west to east.
 
 Reset and slot strap
 --------------------
@@ -326,7 +381,7 @@ Full scan covers every flip-flop except the two of the reset synchronizer, in 16
    :header-rows: 1
 
    * - Item
-     - Value (r09)
+     - Value (r11)
    * - Chains
      - 16, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``
    * - Length
@@ -342,39 +397,58 @@ The chains invert, because the ASAP7 scan flip-flop (SDFH) has only the inverted
 holds the complement of the bit in the flop ahead of it, and a bit applied at ``scan_in[k]`` reaches
 ``scan_out[k]`` after L shift edges, inverted when the chain length L is odd. ``test_mode`` opens every
 clock gate, so every chain flop is clocked in shift. The chains are stitched by placement, and their
-order is in the netlist. The r09 scan shift simulation shifted through all 16 chains of the final
+order is in the netlist. The r11 scan shift simulation shifted through all 16 chains of the final
 netlist with ``rst_n`` high.
 
 Views
 -----
 
-``flow/views.tcl`` writes the views from the final database into ``build/handoff/views``, one session a
-corner (``make views``). The GDS is ``build/cts/6_final.gds``.
+``make handoff`` builds the whole set from the final database into ``build/handoff/ostuni_lr``, and
+writes ``SHA256SUMS`` beside it. Each corner's views are written in an openroad session of their own,
+because with several corners loaded the fast model gets the slow clock-to-output times.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Content
+     - Serves
+   * - ``ostuni_lr.gds``
+     - Stream merge into the chip's GDS and chip-level DRC
    * - ``ostuni_lr.lef``
-     - Abstract, with M7 blocked only at the power via pads
+     - Placement and routing at the chip. M7 is open except at the power via pads.
+   * - ``ostuni_lr_ss.lib``, ``ostuni_lr_tt.lib``, ``ostuni_lr_ff.lib``
+     - Late models, for setup at that corner
+   * - ``ostuni_lr_ss_min.lib``, ``ostuni_lr_tt_min.lib``, ``ostuni_lr_ff_min.lib``
+     - Early models, for hold at that corner
    * - ``ostuni_lr.v``
-     - Netlist without tap and fill cells
+     - Gate-level simulation and flat timing. It has no supply pins and no tap, fill or decap cells,
+       so it is not an LVS netlist.
+   * - ``ostuni_lr_ss.spef``, ``ostuni_lr_tt.spef``, ``ostuni_lr_ff.spef``
+     - Flat timing of the block with ``ostuni_lr.v`` at that corner. The platform has one set of
+       extraction rules, so the three files hold the same wires.
+   * - ``ostuni_lr_func_ss.sdc`` to ``ostuni_lr_shift_ff.sdc``
+     - Flat timing for each mode, each file at its own corner only
    * - ``ostuni_lr.pins``
-     - Pin order by edge, position and layer
-   * - ``ostuni_lr_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Timing models for setup
-   * - ``ostuni_lr_ss_min.lib``, ``_tt_min.lib``, ``_ff_min.lib``
-     - Early models for hold
-   * - ``ostuni_lr_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - Extracted parasitics (the platform has one set of extraction rules, so the wires are alike)
-   * - ``check/view_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
-     - The functional constraints that the models were written with
-   * - ``check/database_ss.ports``, ``check/database_ss.outputs`` and the same for TT and FF
-     - Port timing of the database, which ``scripts/view_check.tcl`` compares with the models
+     - Pin order for the abutment: edge, position and layer of every pin
 
-The constraints of both modes are ``constraints/ostuni_lr_func.sdc`` and
-``constraints/ostuni_lr_shift.sdc``.
+The project's constraints count the port budgets from the mean clock arrival at the registers, which
+sign-off's own procedures compute. The hand-off SDCs give those budgets as plain numbers, resolved on
+the final database. OpenSTA counts a delay with a reference pin from the pin's late clock arrival for
+``-max`` and its early one for ``-min``, and the mean moves by 74 ps from SS to FF, so each corner has
+its own file. Each file's header names the mean arrival and the reference register. The functional
+files hold ``scan_en`` and ``test_mode`` at 0 by case analysis, as sign-off does. Read back on the
+database, every hand-off SDC gave the project SDC's port slacks within 0.001 ps (1,296 port slacks a
+mode and corner, r11).
+
+The models agree with the extracted database within 2.9 ps at the SDC load and 0.5 ps with no load,
+over 644 setup and 646 hold arcs at each corner, against the 10 ps limit (r11, ``runs/views.rst``).
+The ports bound by ``set_max_delay`` (``rst_n``, ``wb_id``, and in the views ``scan_en`` and
+``test_mode``) have no clock arc to compare.
+
+Note that the kit's clock-gate cells carry the Liberty condition ``(ENA) + (!ENA * SE)`` on their
+clock arc. With it, OpenSTA passes no clock through a gate whose test enable is held at 1, which
+leaves most scan chains untimed in shift mode. The project's hand-off scripts read a run-time copy of
+those views without the condition, as sign-off does, and you need the same to time shift mode.
 
 Estimates
 ---------
@@ -386,19 +460,20 @@ early and late. Every figure that rests on those views is an estimate:
 - the clock arrival at the macro clock pins
 - the power (109.8 mW, of which 65.0 mW in the macros) and the static drop (1.645% and 1.579%)
 
-The worst setup path of r09 at SS (+1.3 ps) and the worst hold path at FF (+4.1 ps) are register paths
+The worst setup path of r11 at SS (+1.8 ps) and the worst hold path at FF (+4.7 ps) are register paths
 that pass no macro. The register clock figures, the port timing of the models and the arrival window
 between neighbours pass no macro either.
 
 Known weaknesses
 ----------------
 
-- The setup margin at SS is 1.3 ps (r09). The rerouting repair of the ECO stage (hold buffers, or setup
-  that cell swaps cannot mend) has not run to the end on a routed database, and setup misses are mended
-  by SLVT swaps in place.
+- The setup margin at SS is 1.8 ps and the hold margin at FF 4.7 ps (r11). The rerouting repair of
+  the ECO stage (hold buffers, or setup that cell swaps cannot mend) has not run to the end on a
+  routed database, and setup misses are mended by SLVT swaps in place.
 - The stream port clock taps are balanced 25 ps ahead of the mean from a reading of the r07 layout.
-- The drop analysis takes one alignment of the die to an assumed bump grid, which cannot hold for every
-  instance of the row (see Bumps).
+- On a uniform 50 um bump grid, five of the eight instances of a row exceed the 2% drop limit on one
+  rail, the worst at 2.61% (see Bumps). The chip must give each instance a bump column of each rail
+  within 30 um of both edges.
 - The locked macro power (3 and 2 mW) is added to the macros' own Liberty power, so a window macro
   counts about 7.5 mW and a stripe-store macro about 5.8 mW, where the requirements take 2 and 3 mW a
   macro.

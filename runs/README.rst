@@ -117,3 +117,12 @@ something follows the table.
      - 0 router markers; sign-off drc passes
      - 17,367 (sign-off cell area)
      - ``r11_clean_rebuild.rst``
+   * - release 1.0
+     - ``signoff run --release`` at 8e1d6c8 on the r11 build
+     - +1.8
+     - 0
+     - +4.7
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 17,367 (sign-off cell area)
+     - ``release_1_0.rst``

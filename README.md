@@ -7,68 +7,110 @@ in a decode engine: each takes its band's CDEF output on a north stream and writ
 its own slot of a 288-bit write-back bus that passes through it from west to east. The block is one flat
 macro, `ostuni_lr`, on ASAP7 at 1.0 GHz, with two filter lanes and ten SRAM macros.
 
-![Routed layout, run r09](runs/route.png)
+![Final layout by class, run r11](runs/layout.png)
 
-The picture is the routed design of run r09 (M3 green, M4 orange, M5 red, M6 purple; M8 and M9 power
-straps faint): the six stripe-store macros in three mirrored pairs along the north edge, the four
-window macros at the west and east edges, and the logic between them. `runs/place.png` is the placed
-design of r04.
+The picture is the final layout of run r11 drawn by class (`make image-final`): the six stripe-store
+macros in three mirrored pairs along the north edge, the four window macros at the west and east
+edges, the standard cells, the write-back bus band along the south part of both side edges with its
+port registers, and the clock trunk and its branches. `runs/route.png` shows the routed wires of r09
+(M3 green, M4 orange, M5 red, M6 purple).
 
-## Status
+## Release 1.0
 
-**Signed off: SIGNOFF PASS.** The figures below come from run r09 (`runs/r09_stream_taps_grid.rst`): the frozen
-RTL of commit `2dee7e6`, built by the stages of commit `f4eda22`, and the complete `signoff run
-signoff/ostuni_lr.toml` on its GDS in both modes, `func` and `shift`, whose figures are in
-`runs/signoff.csv`. The clock report and the other own checks are the project's scripts on the same
-layout. `signoff/pending` is empty. The later commit `08de90e` only restructures the tree stage's
-scripts; rerun on the r09 placement, the tree stage printed the same taps, branch arrivals and slack.
+**Release 1.0 is commit `8e1d6c8`. Signed off: SIGNOFF PASS in both modes, `func` and `shift`,
+and every project check passes.** The design was built by `make signoff` from a clean checkout of
+commit `d1316a2` (run r11, `runs/r11_clean_rebuild.rst`), with `build` a link to an empty folder.
+That run rebuilt every stage from synthesis to GDS, ran the complete `signoff run
+signoff/ostuni_lr.toml --record` (figures in `runs/signoff.csv`) and the project's own checks, and all
+passed. `signoff run signoff/ostuni_lr.toml --release` then passed with nothing open at the release
+commit on the same build: 29 checks passed and 5 were not applicable (`runs/release_1_0.rst`).
+
+Between `d1316a2` and the release commit no input of any stage up to detailed routing changed. The
+ECO stage's repair branch changed; rerun at the release commit on r11's routed database, the stage
+took its no-repair branch and wrote a database byte for byte equal to r11's. The feed-point script
+gained an optional shift of the bump grid, and with none it writes the committed feed points exactly.
+The other changes are the bench's pass-through check, the hand-off target, the picture script, the
+project's report scripts and the documents. The release run repeats every sign-off check, the bench among them.
+
+Commits after the release add its record and documents, and commit `255fca4` makes global placement
+pull stray stream port registers back to the others. That change moves four registers, so `make
+signoff` on main no longer rebuilds the released layout; it has run through the tree stage only.
 
 The RTL is frozen at commit `2dee7e6` (see the specification). An RTL change now needs a reason from
 a report, a review or a failing test.
 
-| Target | Requirement | Measured (r09) | Status |
+| Target | Requirement | Measured (r11) | Status |
 |---|---|---|---|
 | Bit-exact filtering | AV1 section 7.17 | bench passes on RTL, synthesized and final netlists (bench, gatesim) | met |
 | Throughput | at least 800 per mille per lane | 829 per mille | met |
-| Setup at SS, 1.0 GHz | slack at least 0 | +1.3 ps, extracted, 5% derates, both modes (slack) | met |
-| Hold at FF | slack at least 0 | +4.1 ps (slack) | met |
-| Clock insertion at SS | at most 350 ps | 318.4 ps at the latest register (clock report) | met |
-| Clock skew at SS | at most 80 ps | 75.3 ps (clock report and `clock_skew_ns`) | met |
-| West against east port registers | within 25 ps at every corner | 5.0 ps at SS, 5.0 at TT, 5.2 at FF (clock report) | met |
-| Port registers against the mean | target 20 ps, sign-off limit 50 ps | 13.8 ps at SS, 13.6 at TT, 15.5 at FF over the 730 functional port registers (clock report); sign-off port skew 22.7 ps at SS, at a scan chain head | met |
-| Clock slew at TT | sign-off limit 60 ps | 58.4 ps | met |
+| Pass-through, `wb_in` to `wb_out` | at most 3 cycles | 2 cycles in every bench run (`bus_latency_cycles`) | met |
+| Setup at SS, 1.0 GHz | slack at least 0 | +1.8 ps, extracted, 5% derates, both modes (slack) | met |
+| Hold at FF | slack at least 0 | +4.7 ps (slack); macro paths are estimates, the worst +5.4 ps | met |
+| Clock insertion at SS | at most 350 ps | 317.5 ps at the latest register (clock report) | met |
+| Clock skew at SS | at most 80 ps | 75.4 ps (clock report and `clock_skew_ns`) | met |
+| West against east port registers | within 25 ps at every corner | 5.1 ps at SS, 5.0 at TT, 5.2 at FF (clock report) | met |
+| Port registers against the mean | target 20 ps, sign-off limit 50 ps | 12.6 ps at SS, 13.5 at TT, 15.4 at FF over the 730 functional port registers (clock report); sign-off port skew 25.3 ps at FF, at a scan chain head | met |
+| Clock slew at TT | sign-off limit 60 ps | 58.5 ps | met |
 | Equivalence, final against synthesized netlist | proved | passes (equiv) | met |
-| Final netlist against RTL | proved or matched | passes (rtl); 153 of 46,497 compare points rest on 20,000 random cycles | met |
+| Final netlist against RTL | proved or matched | passes (rtl) | met |
 | Routing | no marker, signals on M1 to M6 | passes (routing) | met |
-| DRC | no class beyond a stock block's | passes, 0 markers in judged rules on 98 of 486 windows | met |
+| DRC | no class beyond a stock block's | passes (drc) | met |
 | LVS | clean | passes (metal and vias traced to pins; the kit has no LVS deck) | met |
-| Static IR drop | at most 2% per rail | VDD 1.645%, VSS 1.579% | met |
-| Power | reported | 109.8 mW on the workload | figure |
+| Static IR drop | at most 2% per rail | VDD 1.645%, VSS 1.579% at the analysed bump alignment, an estimate. On a uniform 50 um bump grid five of the eight instances of a row exceed 2%, the worst at 2.61% (`runs/ir_alignment.rst`) | met at the analysed alignment; open for a uniform grid |
+| Power | reported | 109.8 mW on the workload, an estimate (65.0 mW in the macros) | figure |
 | SLVT share | at most 35% of cells | 8.1% (11,140 of 137,612 cells) | met |
+| Outline | at most 46,766 um2 (176.742 by 264.600 um) | 46,766 um2, as frozen | met |
 | Scan | 16 chains shift through | 16 chains of 932 to 933 flops (14,926 in all) shift through on the final netlist (scan shift simulation) | met |
 | Reset, four-state | no control output unknown | no unknown control output in 200 idle cycles after reset (Icarus) | met |
-| Size | about 50,000 cells (estimate) | about 124,800 synthesized cells, under the 1.5x ceiling (size) | corrected in the specification |
+| Models against the database | within 10 ps | 2.9 ps worst at SDC load, 0.5 ps with no load, 644 setup and 646 hold arcs a corner (`runs/views.rst`) | met |
+| Abutment | setup and hold met at SS and FF | 288 hop endpoints: setup +649.7 ps at SS, hold +85.6 ps at FF (`runs/abutment.rst`) | met |
+| Size | about 50,000 cells (estimate) | 124,823 synthesized cells, under the 1.5x ceiling (size) | corrected in the specification |
 | Mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; coverage passes | met |
+
+The two memory macros have only a typical Liberty view, which the SDC derates by 10% late and early
+at every corner. Every figure that rests on those views is an estimate: the slack of every path that
+starts or ends at a macro (on r11 the worst are +149.4 ps setup at SS into the window macros and
++5.4 ps hold at FF on the window read address, 0.7 ps from the worst hold), the clock arrival at the
+macro pins, the power and the static drop. The worst setup (+1.8 ps) and hold (+4.7 ps) paths are
+standard-cell paths, and the port models, the abutment figures and the register clock figures pass no
+macro (`runs/paths.rst`).
 
 ## Closed and open
 
 Closed: the specification and interface documents, the review table, the reference model and its
-cases, the full-size RTL and its freeze, the self-checking bench with the workload figure, mutants and
-coverage in CI, the constraints by mode, scan insertion (16 chains), the clock tree as planned, routing
-with no overflow and no marker, the timing ECO stage, fill, GDS, and a complete sign-off run.
+cases, the full-size RTL and its freeze, the self-checking bench with the workload and pass-through
+figures, mutants and coverage in CI, the constraints by mode, scan insertion (16 chains), the clock
+tree as planned, routing with no overflow and no marker, fill, GDS, one clean rebuild to SIGNOFF PASS,
+the hand-off set (`make handoff`) with standalone SDCs and the model agreement, the abutment figures
+and the arrival window, and the integration notes.
 
 Open, and known weaknesses:
 
-- The setup margin at SS is 1.3 ps, and the ECO stage's rerouting repair (hold buffers, or setup
-  that cell swaps cannot mend) has not run to the end on a routed database: on r08 the resizer
-  stopped with RSZ-0074 once the incremental global router was started. Setup misses are now mended
-  by SLVT swaps in place, which served r08.
-- The stream port taps are balanced 25 ps ahead of the mean from a reading of the r07 layout, and
-  the drop analysis takes one alignment of the die to an assumed bump grid. Both are explained in the
-  specification.
+- The ECO stage's rerouting repair (hold buffers, or setup that cell swaps cannot mend) now gets
+  through repair and the incremental global route on a routed database, but its detailed route has
+  not completed: on the r09 routes with a stricter trial SDC it ran out of memory, because the router
+  took up every net (`runs/r10_eco_trial.rst`). Setup misses are mended by SLVT swaps in place.
+- The setup margin at SS is 1.8 ps and the hold margin at FF 4.7 ps. `runs/paths.rst` names what sets
+  each class of paths and what to try next.
+- The drop meets 2% only where the chip gives each instance a bump column of each rail within 30 um
+  of both its edges. The die is not a whole number of 50 um bump pitches wide, so on a uniform 50 um
+  grid five of the eight instances of a row exceed 2% on one rail, the worst at 2.61% on VDD at a
+  window macro (`runs/ir_alignment.rst`, sign-off's drop check at each instance's offset on the r09
+  layout). The integration notes state the requirement; a grid that serves a uniform bump map is
+  next work.
+- The stream port taps are balanced 25 ps ahead of the mean from a reading of the r07 layout. In
+  release 1.0 four stream port registers stand 76 to 93 um from their pins, pulled south by their few
+  loads, and have a clock tap of their own. After the release, commit 255fca4 makes global placement
+  pull such registers back to the others; on the r09 grid the tree stage then built a single stream
+  tap with unchanged setup, but the change has run only through the tree stage and `signoff run
+  --early`. The next rebuild takes it to sign-off.
 - The locked macro power for the drop analysis (3 and 2 mW) is added by `signoff` to the macros' own
   Liberty power, so a window macro counts about 7.5 mW and a stripe macro about 5.8 mW, where the
   requirements take 2 and 3 mW a macro. The limit is kept as locked, and the drop meets 2% with it.
+- The arrival window's hold edge (85.6 ps) leaves out a late derate on the east instance's own tree;
+  with 5% on it the edge is about 72 ps (`runs/abutment.rst`).
+- Sign-off counts a scan chain head as a port register (port skew 25.3 ps), while the project's clock
+  report leaves the scan ports out in the functional mode.
 - Two mutants survive, and neither can change port behaviour. Survivor 2 sticks the buffered size
   flag of a frame header, which is read only when the header's second beat is taken in the cycle
   after it arrived, so the flag from the port is always the one used. Survivor 97 sticks
@@ -77,7 +119,8 @@ Open, and known weaknesses:
 - Two review points in the frozen RTL are not mended: a window multiplexer whose arms are equal at
   the top level (`accept_vtap` with the `pass_w*` inputs), and the edge-store word address formed
   twice, in `lr_row_feed.sv` and `lr_stripe_store.sv`.
-- The die outline of the frozen RTL (176.7 by 264.6 um) is not yet part of the locked limits.
+- The hand-off netlist has no supply pins or physical cells, so it serves simulation and timing, not
+  LVS. The abutment check times SS and FF only.
 
 ## Documents
 
@@ -85,6 +128,8 @@ Open, and known weaknesses:
   and power grid
 - `doc/interface.rst`: ports, stream packets, bus beat, reset, protocol errors and shared resources
 - `doc/design_review.rst`: the review table
+- `doc/integration.rst`: the integration notes for the chip team (outline, pins, power, clock window,
+  reset, scan, views)
 - `runs/`: the run table and a record of each run that decided something
 
 ## Tools
@@ -102,4 +147,7 @@ lock,design,bench,coverage,mutants`, the flow through global placement with its 
 --early` on the placed database, and the floorplan and scan check with its spoiled-input test. It takes
 about 20 minutes on 8 threads. `make signoff` rebuilds everything to GDS and runs the complete sign-off
 and the project's own checks (four-state reset simulation, scan shift simulation, SLVT share, clock
-report at every corner, hand-off views and the abutment check).
+report at every corner, hand-off views and the abutment check). `make handoff` builds the hand-off
+set from the final database into `build/handoff/ostuni_lr`: GDS, LEF, Liberty at SS, TT and FF (late
+and early), netlist, SPEF, a standalone SDC for each mode and corner, and the pin order, and checks
+the SDCs and the models against the database.
