@@ -244,11 +244,11 @@ Floorplan
 ---------
 
 The die is sized from the synthesized cell area and the macro area at 54% utilization, about 1.5 times as
-tall as wide. The outline of the frozen RTL is the one to join the limits.
+tall as wide. The outline of the frozen RTL, 176.742 by 264.600 um, is the limits' die-area goal (at most 46,766 um2).
 
 The plan estimated about 50,000 cells. The design synthesizes to about 125,000 cells (24,670 um2 with the
 macros, RTL of the freeze), because the two lanes' arithmetic and its pipeline registers alone take about
-44,000 cells and the design holds about 14,600 flip-flops. The planned size is corrected to that figure,
+44,000 cells and the design holds 14,928 registers (r11). The planned size is corrected to that figure,
 which stays below the limit of 1.5 times 100,000 synthesized cells. From it the core is
 ``sqrt(24,670 / 0.54 / 1.5)`` by 1.5 times that, rounded up to the row and track grid: 174.6 by 262.4 um
 in a die of 176.7 by 264.6 um, instead of the plan's first outline of 146 by 219 um. The extra width gives
