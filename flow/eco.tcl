@@ -172,6 +172,19 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   # The incremental route is allowed congestion: it counts the stored guides as the usage of the
   # untouched nets and stopped on it (GRT-0116, r10), while the detailed router finds the real tracks.
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+
+  # Take the guides off every net that keeps its wires
+  # The incremental route writes guides for every net, and the detailed router assigns tracks to each
+  # net that has guides, on top of the wires it keeps (966,000 wires in r10). A net that has wires and
+  # no guides counts as routed, so only the rerouted nets are assigned tracks and routed.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched $net]} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "guides taken off $cleared nets that keep their wires"
   detailed_route -output_drc $reports/eco_drc.rpt -output_maze $back_end/eco_maze.log \
     -droute_end_iter 30 -verbose 1
   puts "detailed route violations after the repair: [drt::detailed_route_num_drvs]"
