@@ -3,8 +3,9 @@ r10: rerouting repair of the ECO stage, trial on the r09 routes
 
 Run r10 is a trial of the ECO stage's second path, the repair with new cells and rerouting, which had
 never completed. It ran the stage of commit 1210912 on a copy of the r09 routed database and its
-extraction, 4 threads, with a trial copy of the functional SDC. Nothing of the trial is part of a
-release.
+extraction, 4 threads, with a trial copy of the functional SDC. Attempts 7 and 8 ran the stage of
+commit 1caaa3f, which takes the guides off every net that keeps its wires before detailed routing.
+Nothing of the trial is part of a release.
 
 The trial's SDC differed from the specified one in two lines only, to make real misses on a design
 that meets timing: the setup uncertainty was 60 ps instead of 30, and the hold uncertainty 20 ps
@@ -22,8 +23,11 @@ instead of 8. Every figure below is timed against that trial SDC, not against th
    reroute              6,055 nets routed again; incremental global route congested (GRT-0115)
    detailed route       pin access 11 to 13 min, 1,240,282 guides read (every net), track
                         assignment of 966,000 wires; first pass at 20% with 0 violations
-   run                  killed for memory twice in the router's first pass: 27.1 GB at 1,470 s,
-                        then 37.9 GB at 1,388 s (20% of the pass); no 5_3_eco.odb written
+   guides cleared       135,875 nets keep their wires and lose their guides; 39,588 guides of the
+                        6,055 rerouted nets read, track assignment of 33,315 wires
+   run                  killed for memory four times in the router's first pass, twice with every
+                        guide (27.1 and 37.9 GB) and twice with the guides cleared (22.7 and
+                        25.9 GB, 0 violations at 10%); no 5_3_eco.odb written
 
 Cause of RSZ-0074
 -----------------
@@ -68,6 +72,14 @@ detailed-routing window of another run:
    6  the whole stage again, started with 36 GB free
       killed for memory (exit 137) at 20% of the router's first pass, 1,388 s in, at a peak of
       37.9 GB
+   7  detailed routing only, from a database written by the stage right before detailed_route,
+      with the guides taken off every net outside the 6,055 rerouted ones
+      pin access 10:23, 33,315 wires assigned, 0 violations at 10% of the first pass (14.9 GB);
+      ended on purpose at 22.7 GB, 883 s in, to leave room for a sign-off run
+   8  the whole stage of commit 1caaa3f, started with 44 GB free
+      same figures up to the route; 0 violations at 10% of the first pass (17.7 GB, 1:55 into
+      it); killed for memory (exit 137) at 25.9 GB, 1,148 s in, when a sign-off run started
+      beside it
 
 The incremental route counts the stored guides as the usage of every untouched net, which puts some
 gcells over capacity. It is allowed to finish congested, and the detailed router is left to find
@@ -123,28 +135,83 @@ the tool's count.
 Detailed routing of the ECO
 ---------------------------
 
-The ECO's detailed route does not fit on this machine as the stage stands. Its memory climbed to
-18.2 GB at 10% of the first pass and 34.3 GB at 20%, where the full r09 route stood at 13.1 and 25.3
-GB, and the kernel ended it twice. The router read 1,240,282 guides (the full r09 route read
-1,198,421) and assigned tracks to about 966,000 wires, so it takes up every net of the design, and
-not only the 6,055 whose wires were taken out. The incremental global route writes guides for all
-nets when it ends, and the detailed router routes every net that has guides, on top of the wires
-already there.
+With every guide in place, the router takes up every net of the design. It read 1,240,282 guides
+(the full r09 route read 1,198,421) and assigned tracks to about 966,000 wires, on top of the wires
+already there. The incremental global route writes guides for all nets when it ends, and the
+detailed router assigns tracks to every net that has guides. The stage now clears the guides of
+every net that keeps its wires, right after the incremental global route:
 
-A way out that was not tried is to take the guides off every net that keeps its wires before
-``detailed_route``, so that the router sees only the changed nets. Whether this version of the router
-accepts a wired net without guides is not known.
+::
+
+   [INFO DRT-0157] Number of guides:     39588
+   [INFO DRT-0184] Done with 18379 vertical wires in 7 frboxes and 12924 horizontal wires in 10 frboxes.
+   [INFO DRT-0267] cpu time = 00:00:25, elapsed time = 00:00:08, memory = 3120.04 (MB), peak = 3626.06 (MB)
+
+This version of the router accepts a net with wires and no guides. Pin access and track assignment
+passed, and the first pass found no violation up to 10%. The router marks a net whose wires are in
+the database as routed, and its first three passes leave such nets alone, so that only the nets
+without wires are routed from their guides. This was read in the router's source
+(``FlexDR::main`` and ``FlexDRWorker::initNets_initDR``), not seen in a finished route.
+
+The memory did not fall with the guides. The first pass climbed about as fast as in a full route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Threads
+     - Guides
+     - Memory at 10% of the first pass
+     - Memory at 20%
+   * - r09, full route
+     - 8
+     - 1,198,421
+     - 13.1 GB
+     - 25.3 GB
+   * - r10 attempt 6, every guide
+     - 4
+     - 1,240,282
+     - 18.2 GB
+     - 34.3 GB
+   * - r10 attempt 7, guides cleared
+     - 4
+     - 39,588
+     - 14.9 GB
+     - not reached (22.7 GB at about 15%)
+   * - r10 attempt 8, guides cleared
+     - 4
+     - 39,588
+     - 17.7 GB
+     - not reached (25.9 GB at about 13%)
+
+The router's first pass sets up every worker (a tile of 7 by 7 gcells, on a grid of 310 by 464)
+with all the wires in it, whether or not a net in the tile needs routing. Only from the second
+pass on does a worker without markers skip its work. So the first pass costs about as much memory
+as a full route, which peaked at 38.5 GB in its first pass in r09. Fewer threads do not help: the
+ECO at 4 threads stood higher at 10% than the full r09 route at 8. No option of ``detailed_route``
+in this version skips the first pass or limits it to a region. ``-no_pin_access`` would save the
+10 to 11 minutes of pin access, but the new buffers have no stored access points, so it was not
+tried.
+
+The stage therefore needs about 40 GB in its detailed route, the whole machine, and every attempt
+so far shared the machine with a sign-off run. A way that was not tried is the one that the
+sign-off tool's closing notes give for holding other wires: make each untouched net special, with
+its shapes as special wires, so that the router treats them as fixed shapes.
 
 Not checked
 -----------
 
 The extracted timing after the repair, the router's markers, the runtime and peak memory of a
 complete stage, and sign-off's own timing of a result are not known, since no attempt got past the
-router's first pass. The router had found no violation at 20% of that pass. Sign-off timing
+router's first pass. The router had found no violation at 20% of that pass with every guide, and
+none at 10% with the guides cleared. That a net without guides keeps its wires exactly through a
+complete route was not seen. Sign-off timing
 (``signoff run --only timing``) was not run, since there was no ECO database to finish.
 
-Detailed routing repeats pin access for every instance (11 to 13 minutes at 4 threads) however small
-the change. DRT-1231 on untouched nets, which ECOs on other designs have met, did not occur before
-the kills, and the stage has no step for it. The leftover-hold step is checked only on the probe,
+Detailed routing repeats pin access for every instance (10 to 13 minutes at 4 threads) however small
+the change. DRT-1231 on untouched nets, which ECOs on other designs have met, did not occur: pin
+access completed in attempts 4 to 8 with no standard-cell pin without an access point. The stage
+has no step for it. The database that the stage writes keeps guides only on the rerouted nets,
+which no later stage reads. The leftover-hold step is checked only on the probe,
 since ``repair_timing`` left nothing in the trial. The stage's branch for a design that meets both
 setup and hold, and its swap path, were not rerun after the change; their commands are unchanged.
