@@ -100,13 +100,14 @@ something follows the table.
      - 17,367 (sign-off cell area)
      - ``r09_stream_taps_grid.rst``
    * - r10
-     - ECO trial on the r09 routes, trial SDC; guides only on the rerouted nets; stopped in the first
-       pass of detailed route (memory, four times)
+     - ECO trial on the r09 routes, trial SDC; guides only on the rerouted nets; killed for memory
+       four times in the first pass of detailed route; a fifth, alone on the machine, peaked at
+       39.2 GB and stopped at 70% of that pass on DRT-1231
      - +5.2 (trial SDC, estimate after repair; -28.7 routed)
      - 0
      - +5.0 (estimate after repair; -7.9 routed)
      - congested (incremental route)
-     - not reached (0 violations at 10% of the first pass)
+     - not reached (2,032 violations at 60% of the first pass)
      - +0.8% (3,032 buffers)
      - ``r10_eco_trial.rst``
    * - r11

@@ -27,7 +27,8 @@ instead of 8. Every figure below is timed against that trial SDC, not against th
                         6,055 rerouted nets read, track assignment of 33,315 wires
    run                  killed for memory four times in the router's first pass, twice with every
                         guide (27.1 and 37.9 GB) and twice with the guides cleared (22.7 and
-                        25.9 GB, 0 violations at 10%); no 5_3_eco.odb written
+                        25.9 GB); alone on the machine, 39.2 GB at most, 2,032 violations at
+                        60% of the first pass, then DRT-1231 at 70%; no 5_3_eco.odb written
 
 Cause of RSZ-0074
 -----------------
@@ -80,6 +81,10 @@ detailed-routing window of another run:
       same figures up to the route; 0 violations at 10% of the first pass (17.7 GB, 1:55 into
       it); killed for memory (exit 137) at 25.9 GB, 1,148 s in, when a sign-off run started
       beside it
+   9  as 7, started with 44 GB free and the machine to itself
+      pin access 9:53; first pass: 0 violations at 20% (31.1 GB), 1,217 at 30% (37.2 GB),
+      2,032 at 60% (37.6 GB), then at 70% (17:29 into the pass, 1,767 s in all, peak 39.2 GB):
+      [ERROR DRT-1231] Pin u_feed.u_input.entry\[44\]$_DFFE_PP_/SE does not have access point
 
 The incremental route counts the stored guides as the usage of every untouched net, which puts some
 gcells over capacity. It is allowed to finish congested, and the detailed router is left to find
@@ -183,6 +188,11 @@ The memory did not fall with the guides. The first pass climbed about as fast as
      - 39,588
      - 17.7 GB
      - not reached (25.9 GB at about 13%)
+   * - r10 attempt 9, guides cleared
+     - 4
+     - 39,588
+     - 14.9 GB
+     - 31.1 GB
 
 The router's first pass sets up every worker (a tile of 7 by 7 gcells, on a grid of 310 by 464)
 with all the wires in it, whether or not a net in the tile needs routing. Only from the second
@@ -193,8 +203,10 @@ in this version skips the first pass or limits it to a region. ``-no_pin_access`
 10 to 11 minutes of pin access, but the new buffers have no stored access points, so it was not
 tried.
 
-The stage therefore needs about 40 GB in its detailed route, the whole machine, and every attempt
-so far shared the machine with a sign-off run. A way that was not tried is the one that the
+The stage therefore needs about 40 GB in its detailed route, the whole machine. Attempts 5 to 8
+shared the machine with a sign-off run. Attempt 9, alone on it, levelled off at about 38 GB in the
+first pass, peaked at 39.2 GB and stopped at 70% of that pass on DRT-1231 (below). A way that was
+not tried is the one that the
 sign-off tool's closing notes give for holding other wires: make each untouched net special, with
 its shapes as special wires, so that the router treats them as fixed shapes.
 
@@ -204,14 +216,18 @@ Not checked
 The extracted timing after the repair, the router's markers, the runtime and peak memory of a
 complete stage, and sign-off's own timing of a result are not known, since no attempt got past the
 router's first pass. The router had found no violation at 20% of that pass with every guide, and
-none at 10% with the guides cleared. That a net without guides keeps its wires exactly through a
-complete route was not seen. Sign-off timing
-(``signoff run --only timing``) was not run, since there was no ECO database to finish.
+2,032 at 60% with the guides cleared, when attempt 9 stopped on DRT-1231. That a net without guides keeps its wires exactly through a
+complete route was not seen. The 2,032 violations of attempt 9's first pass were not read, so
+whether they lie on the rerouted nets, on their neighbours or on nets without guides is not known.
+Sign-off timing (``signoff run --only timing``) was not run, since there was no ECO database to
+finish.
 
 Detailed routing repeats pin access for every instance (10 to 13 minutes at 4 threads) however small
-the change. DRT-1231 on untouched nets, which ECOs on other designs have met, did not occur: pin
-access completed in attempts 4 to 8 with no standard-cell pin without an access point. The stage
-has no step for it. The database that the stage writes keeps guides only on the rerouted nets,
+the change. Pin access completed in attempts 5 to 9 with no standard-cell pin without an access
+point, yet attempt 9 stopped on DRT-1231 at 70% of the first pass, on the scan-enable pin of a
+register (``u_feed.u_input.entry[44]``). Whether its net was one of the rerouted nets was not
+checked. The sign-off tool's closing notes give the remedy for an untouched net: take out that
+net's wires too and route again. The stage has no step for it, and that remedy was not tried. The database that the stage writes keeps guides only on the rerouted nets,
 which no later stage reads. The leftover-hold step is checked only on the probe,
 since ``repair_timing`` left nothing in the trial. The stage's branch for a design that meets both
 setup and hold, and its swap path, were not rerun after the change; their commands are unchanged.
