@@ -206,9 +206,9 @@ tried.
 The stage therefore needs about 40 GB in its detailed route, the whole machine. Attempts 5 to 8
 shared the machine with a sign-off run. Attempt 9, alone on it, levelled off at about 38 GB in the
 first pass, peaked at 39.2 GB and stopped at 70% of that pass on DRT-1231 (below). A way that was
-not tried is the one that the
-sign-off tool's closing notes give for holding other wires: make each untouched net special, with
-its shapes as special wires, so that the router treats them as fixed shapes.
+not tried is the one that the sign-off tool's closing notes give for holding other wires: make
+each untouched net special, with its shapes as special wires, so that the router treats them as
+fixed shapes.
 
 Not checked
 -----------
