@@ -88,8 +88,12 @@ Open, and known weaknesses:
 
 - The ECO stage's rerouting repair (hold buffers, or setup that cell swaps cannot mend) now gets
   through repair and the incremental global route on a routed database, but its detailed route has
-  not completed: on the r09 routes with a stricter trial SDC it ran out of memory, because the router
-  took up every net (`runs/r10_eco_trial.rst`). Setup misses are mended by SLVT swaps in place.
+  not completed (`runs/r10_eco_trial.rst`). On the r09 routes with a stricter trial SDC the repair
+  took hold from -7.9 to +5.0 ps and setup from -28.7 to +5.2 ps (estimated on the changed nets). The
+  stage now leaves guides only on the 6,055 rerouted nets, but the router's first pass still builds
+  every tile of the die and needs about 40 GB, and the one run with the machine to itself stopped at
+  70% of that pass on DRT-1231 (a pin without an access point). Setup misses are mended by SLVT swaps
+  in place.
 - The setup margin at SS is 1.8 ps and the hold margin at FF 4.7 ps. `runs/paths.rst` names what sets
   each class of paths and what to try next.
 - The drop meets 2% only where the chip gives each instance a bump column of each rail within 30 um
