@@ -1,4 +1,5 @@
 # Shapes for the layout pictures
+source flow/port_registers.tcl
 set database [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "build/flow/3_2_place.odb"}]
 set shapes [expr {[info exists ::env(IMAGE_SHAPES)] ? $::env(IMAGE_SHAPES) : "build/flow/reports/place_shapes.txt"}]
 read_db $database
@@ -16,33 +17,6 @@ proc centre {box} {
   return "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
 }
 
-# Find the register behind a chain of buffers
-# Repair puts buffers between a port and its register, so the walk follows buffer and inverter
-# chains from the port net until it meets a sequential cell.
-proc port_registers {net direction} {
-  set found {}
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set want [expr {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-      if {!$want} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        foreach other [$inst getITerms] {
-          set next [expr {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]}]
-          if {$next && [$other getNet] ne "NULL"} {
-            lappend nets [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
 # Die and core
 put_box $out die [$block getDieArea]
 put_box $out core [$block getCoreArea]
@@ -50,9 +24,9 @@ put_box $out core [$block getCoreArea]
 # Bus port registers
 set bus_ports [dict create]
 foreach bterm [$block getBTerms] {
-  if {![regexp {^wb_(in|out)\[} [$bterm getName] -> direction]} continue
+  if {![regexp {^wb_(in|out)\[} [$bterm getName]]} continue
   if {[$bterm getNet] eq "NULL"} continue
-  foreach inst [port_registers [$bterm getNet] $direction] {
+  foreach inst [direct_registers $bterm] {
     dict set bus_ports [$inst getName] 1
   }
 }

@@ -1,6 +1,7 @@
 # Port register distances
 source build/flow/platform.tcl
 source flow/corners.tcl
+source flow/port_registers.tcl
 
 # Take the settings from the environment
 proc setting {name default} {
@@ -34,37 +35,6 @@ proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Follow a port's net through buffers and inverters to its registers
-# Inputs are followed to their loads and outputs back to their driver. Any other gate ends the walk.
-proc direct_registers {bterm} {
-  set inward [expr {[$bterm getIoType] == "INPUT"}]
-  set nets [list [$bterm getNet]]
-  set seen [dict create]
-  set found {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net == "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {$inward != [$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        foreach other [$inst getITerms] {
-          if {[$other getSigType] != "SIGNAL" || [$other getNet] == "NULL"} continue
-          if {$inward ? [$other isOutputSignal] : [$other isInputSignal]} {
-            lappend nets [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
 }
 
 # Find the first registers behind a port through any logic, as the clock report does
