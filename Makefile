@@ -218,10 +218,14 @@ $(CTS)/5_2_route.odb: $(STAMPS)/detail_route
 	$(call run_stage,detail_route)
 
 $(STAMPS)/eco: $(CTS)/5_2_route.odb FORCE
-	$(call fingerprint,$< flow/eco.tcl flow/routed.tcl flow/corners.tcl $(SDC_FUNC))
+	$(call fingerprint,$< flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl flow/corners.tcl \
+	  $(SDC_FUNC))
 
+# The repair, then the detailed route of the nets that it changed, if any
 $(CTS)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run_stage,eco)
+	$(TIME) -o $(FLOW)/logs/eco_route.time flow/eco_route.sh $(FLOW)/logs $(OPENROAD)
+	@cat $(FLOW)/logs/eco_route.time
 
 $(STAMPS)/finish: $(CTS)/5_3_eco.odb FORCE
 	$(call fingerprint,$< flow/finish.tcl)

@@ -3,8 +3,9 @@
 # repaired by swapping cells for faster ones of the same footprint, which keeps every pin and wire in
 # place. What is left, and any hold miss at FF, is repaired in place: cells already in the design are
 # locked, so that only new and resized cells move; the wires of every net on a new, resized or moved
-# cell are taken out; and the router builds those nets again from incremental global routes. A design
-# that meets both is passed on as it is. The result is 5_3_eco.odb with its extraction.
+# cell are taken out; and the incremental global router gives those nets new routes. A design that
+# meets both is passed on as it is, as 5_3_eco.odb with its extraction. A repaired one is written as
+# 5_2_eco_placed.odb with the list of nets to route again, and flow/eco_route.sh routes them in detail.
 source build/flow/platform.tcl
 source flow/corners.tcl
 source flow/routed.tcl
@@ -14,6 +15,9 @@ read_routing_design $back_end/5_2_route.odb
 set block [ord::get_db_block]
 set reports $back_end/reports
 file mkdir $reports
+foreach stale {5_3_eco.odb 5_3_eco.spef 5_2_eco_placed.odb eco_route_nets.txt} {
+  file delete $back_end/$stale
+}
 
 # Time the routed design on its extraction
 read_spef -corner ss $back_end/5_2_route.spef
@@ -79,17 +83,6 @@ proc buffer_hold_endpoints {rounds} {
   }
 }
 
-# Print the setup misses at SS and the hold misses at FF
-proc report_misses {name} {
-  set figures {}
-  foreach min_max {max min} {
-    lappend figures [sta::time_sta_ui [sta::worst_slack_cmd $min_max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]] [sta::endpoint_violation_count $min_max]
-  }
-  puts [format "%s: setup %.1f ps, TNS %.1f ps, %d endpoints; hold %.1f ps, TNS %.1f ps, %d endpoints" \
-    $name {*}$figures]
-}
-
 if {$setup_slack < 0} {
   swap_setup_paths 5
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -101,6 +94,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   puts "no rerouting repair needed"
   write_db $back_end/5_3_eco.odb
   file copy -force $back_end/5_2_route.spef $back_end/5_3_eco.spef
+  report_routed $reports eco
 } else {
   report_misses "before the repair"
 
@@ -173,25 +167,14 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   # untouched nets and stopped on it (GRT-0116, r10), while the detailed router finds the real tracks.
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
-  # Take the guides off every net that keeps its wires
-  # The incremental route writes guides for every net, and the detailed router assigns tracks to each
-  # net that has guides, on top of the wires it keeps (966,000 wires in r10). A net that has wires and
-  # no guides counts as routed, so only the rerouted nets are assigned tracks and routed.
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $touched $net]} {
-      $net clearGuides
-      incr cleared
-    }
+  # Hand the rerouted nets to the detailed route
+  # The router's first pass takes about 40 GB on this design however few nets it routes, so it runs
+  # in a session of its own, which flow/eco_route.sh repeats when a pin stops it.
+  set names [open $back_end/eco_route_nets.txt w]
+  foreach net [dict keys $touched] {
+    puts $names [$net getName]
   }
-  puts "guides taken off $cleared nets that keep their wires"
-  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $back_end/eco_maze.log \
-    -droute_end_iter 30 -verbose 1
-  puts "detailed route violations after the repair: [drt::detailed_route_num_drvs]"
-  write_db $back_end/5_3_eco.odb
-  extract_routes $back_end/5_3_eco.spef
-  report_misses "after the repair, extracted"
+  close $names
+  write_db $back_end/5_2_eco_placed.odb
+  puts "[dict size $touched] nets written to $back_end/eco_route_nets.txt for the detailed route"
 }
-
-# Report the repaired design
-report_routed $reports eco

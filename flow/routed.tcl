@@ -35,3 +35,14 @@ proc report_routed {reports name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
   report_design_area
 }
+
+# Print the setup misses at SS and the hold misses at FF
+proc report_misses {name} {
+  set figures {}
+  foreach min_max {max min} {
+    lappend figures [sta::time_sta_ui [sta::worst_slack_cmd $min_max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]] [sta::endpoint_violation_count $min_max]
+  }
+  puts [format "%s: setup %.1f ps, TNS %.1f ps, %d endpoints; hold %.1f ps, TNS %.1f ps, %d endpoints" \
+    $name {*}$figures]
+}

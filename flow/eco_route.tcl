@@ -1,0 +1,162 @@
+# Detailed route of the ECO's rerouted nets
+# Reads the database that flow/eco.tcl left with new global routes for the nets on changed cells, and
+# routes those nets in detail around the wires of every other net. A net that keeps its wires loses its
+# guides: the detailed router assigns tracks to every net with guides, on top of the wires it keeps
+# (966,000 wires in run r10), and it counts a net with wires and no guides as routed.
+# Some nets that keep their wires are routed again too. The router takes a pin into a tile when a part
+# of it lies there, and stops with DRT-1231 (no access point) when none of its access points do. On a
+# net that the router routes afresh this is not met, but on one that keeps its wires it is. Run r10
+# stopped so three times, each on the scan-enable pin of an SDFHx1 register: that pin is two Metal1
+# legs 1 um apart, joined on Metal2 inside the cell, with access points on the legs only. Every net on
+# a pin whose Metal1 shapes fall apart in pieces is therefore routed again from its guides, except the
+# clock nets, whose wires the repair leaves as built. A pin listed in eco_open_pins.txt stopped an
+# earlier attempt on some other net; its net is opened too, a clock net as well.
+source build/flow/platform.tcl
+source flow/corners.tcl
+source flow/routed.tcl
+set back_end [expr {[info exists ::env(BACK_END)] ? $::env(BACK_END) : "build/cts"}]
+
+read_routing_design $back_end/5_2_eco_placed.odb
+set block [ord::get_db_block]
+set reports $back_end/reports
+file mkdir $reports
+
+# Read a list of names, one a line
+proc read_names {path} {
+  set names {}
+  if {[file exists $path]} {
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+      if {[string trim $line] ne ""} {
+        lappend names [string trim $line]
+      }
+    }
+    close $file
+  }
+  return $names
+}
+
+# The nets to route
+set reroute [dict create]
+foreach name [read_names $back_end/eco_route_nets.txt] {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    error "net $name of eco_route_nets.txt is not in the database"
+  }
+  dict set reroute $net 1
+}
+if {![dict size $reroute]} {
+  error "$back_end/eco_route_nets.txt lists no net"
+}
+
+# Count the pieces that the Metal1 shapes of a cell's pin make
+proc metal1_pieces {mterm} {
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer != "NULL" && [$layer getRoutingLevel] == 1} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  # Join boxes that touch or overlap, until no two pieces touch
+  set pieces {}
+  foreach box $boxes {
+    set merged [list $box]
+    set rest {}
+    foreach piece $pieces {
+      set touches 0
+      foreach a $piece {
+        lassign $a x0 y0 x1 y1
+        foreach b $merged {
+          lassign $b u0 v0 u1 v1
+          if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+            set touches 1
+          }
+        }
+      }
+      if {$touches} {
+        set merged [concat $merged $piece]
+      } else {
+        lappend rest $piece
+      }
+    }
+    set pieces [concat $rest [list $merged]]
+  }
+  return [llength $pieces]
+}
+
+# Take out the wires of a net that keeps them, and route it again from its guides
+proc open_net {net reason} {
+  if {[llength [$net getGuides]] == 0} {
+    error "net [$net getName] ($reason) has no guides to be routed from"
+  }
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set ::reroute $net 1
+}
+
+# Open every net on a pin in pieces
+set split [dict create]
+set split_pins 0
+set opened [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || [dict exists $reroute $net]} continue
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $split $key]} {
+      dict set split $key [expr {[metal1_pieces [$iterm getMTerm]] > 1}]
+    }
+    if {[dict get $split $key]} {
+      incr split_pins
+      dict set opened $net 1
+    }
+  }
+}
+foreach net [dict keys $opened] {
+  open_net $net "a pin in pieces"
+}
+set kinds {}
+dict for {key value} $split {
+  if {$value} {
+    lappend kinds $key
+  }
+}
+puts "pins in pieces: [lsort $kinds]; $split_pins such pins on [dict size $opened] nets that are routed again"
+
+# Open the nets of the pins that stopped an earlier attempt
+foreach name [read_names $back_end/eco_open_pins.txt] {
+  set iterm [$block findITerm $name]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    error "pin $name of eco_open_pins.txt is not on a net in the database"
+  }
+  open_net [$iterm getNet] "pin $name"
+  puts "opened net [[$iterm getNet] getName] of pin $name"
+}
+
+# Take the guides off every net that keeps its wires
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $reroute $net]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "[dict size $reroute] nets to route, guides taken off $cleared nets that keep their wires"
+
+detailed_route -output_drc $reports/eco_drc.rpt -output_maze $back_end/eco_maze.log \
+  -droute_end_iter 30 -verbose 1
+puts "detailed route violations after the repair: [drt::detailed_route_num_drvs]"
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# Write, extract and report the repaired design
+write_db $back_end/5_3_eco.odb
+extract_routes $back_end/5_3_eco.spef
+report_misses "after the repair, extracted"
+report_routed $reports eco
