@@ -22,16 +22,19 @@ for attempt in 1 2 3 4; do
   if "$@" flow/eco_route.tcl 2>&1 | tee $log; then
     exit 0
   fi
-  pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' $log | head -1)
-  if [ -z "$pin" ]; then
+  stopped=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' $log | sort -u)
+  if [ -z "$stopped" ]; then
     echo "eco_route: attempt $attempt failed, and not on DRT-1231"
     exit 1
   fi
-  if grep -qxF "$pin" $pins; then
-    echo "eco_route: pin $pin stopped the route again after its net was opened"
-    exit 1
-  fi
-  echo "$pin" >> $pins
+  # Several threads can each report a pin before the run ends
+  while read -r pin; do
+    if grep -qxF "$pin" $pins; then
+      echo "eco_route: pin $pin stopped the route again after its net was opened"
+      exit 1
+    fi
+    echo "$pin" >> $pins
+  done <<< "$stopped"
 done
 echo "eco_route: the route still stops after four attempts"
 exit 1
