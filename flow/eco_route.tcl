@@ -3,14 +3,17 @@
 # routes those nets in detail around the wires of every other net. A net that keeps its wires loses its
 # guides: the detailed router assigns tracks to every net with guides, on top of the wires it keeps
 # (966,000 wires in run r10), and it counts a net with wires and no guides as routed.
-# Some nets that keep their wires are routed again too. The router takes a pin into a tile when a part
-# of it lies there, and stops with DRT-1231 (no access point) when none of its access points do. On a
-# net that the router routes afresh this is not met, but on one that keeps its wires it is. Run r10
-# stopped so three times, each on the scan-enable pin of an SDFHx1 register: that pin is two Metal1
-# legs 1 um apart, joined on Metal2 inside the cell, with access points on the legs only. Every net on
-# a pin whose Metal1 shapes fall apart in pieces is therefore routed again from its guides, except the
-# clock nets, whose wires the repair leaves as built. A pin listed in eco_open_pins.txt stopped an
-# earlier attempt on some other net; its net is opened too, a clock net as well.
+# Some nets that keep their wires are routed again too. For a net with wires, the router takes a pin
+# into a tile when a wire end or a via of the net in that tile lies on one of the pin's shapes, and
+# stops with DRT-1231 when none of the pin's access points lies in the tile. On a pin whose shapes
+# reach Metal2, a Metal2 wire can end on the pin away from its access points, and a tile edge can fall
+# between the two. Run r10 stopped so four times, on SDFHx1 registers: twice on the scan-enable pin
+# (two Metal1 legs 1 um apart, joined by a Metal2 bar), where a Metal2 wire ends on the bar a few
+# nanometres beside the access point, and twice on the scan input, where a Metal2 wire ends on the pin
+# about 90 nm from it. Every net on a pin with shapes above Metal1 is therefore routed again from its
+# guides, except the clock nets, whose wires the repair leaves as built. A pin listed in
+# eco_open_pins.txt stopped an earlier attempt on some other net; its net is opened too, a clock net
+# as well.
 source build/flow/platform.tcl
 source flow/corners.tcl
 source flow/routed.tcl
@@ -49,42 +52,17 @@ if {![dict size $reroute]} {
   error "$back_end/eco_route_nets.txt lists no net"
 }
 
-# Count the pieces that the Metal1 shapes of a cell's pin make
-proc metal1_pieces {mterm} {
-  set boxes {}
+# Tell whether a cell's pin has a shape on a routing layer above Metal1
+proc reaches_metal2 {mterm} {
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       set layer [$box getTechLayer]
-      if {$layer != "NULL" && [$layer getRoutingLevel] == 1} {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$layer != "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} {
+        return 1
       }
     }
   }
-  # Join boxes that touch or overlap, until no two pieces touch
-  set pieces {}
-  foreach box $boxes {
-    set merged [list $box]
-    set rest {}
-    foreach piece $pieces {
-      set touches 0
-      foreach a $piece {
-        lassign $a x0 y0 x1 y1
-        foreach b $merged {
-          lassign $b u0 v0 u1 v1
-          if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
-            set touches 1
-          }
-        }
-      }
-      if {$touches} {
-        set merged [concat $merged $piece]
-      } else {
-        lappend rest $piece
-      }
-    }
-    set pieces [concat $rest [list $merged]]
-  }
-  return [llength $pieces]
+  return 0
 }
 
 # Take out the wires of a net that keeps them, and route it again from its guides
@@ -98,9 +76,9 @@ proc open_net {net reason} {
   dict set ::reroute $net 1
 }
 
-# Open every net on a pin in pieces
-set split [dict create]
-set split_pins 0
+# Open every net on a pin that reaches Metal2
+set upper [dict create]
+set upper_pins 0
 set opened [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -110,25 +88,25 @@ foreach inst [$block getInsts] {
     if {$net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
         || [dict exists $reroute $net]} continue
     set key [$master getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $split $key]} {
-      dict set split $key [expr {[metal1_pieces [$iterm getMTerm]] > 1}]
+    if {![dict exists $upper $key]} {
+      dict set upper $key [reaches_metal2 [$iterm getMTerm]]
     }
-    if {[dict get $split $key]} {
-      incr split_pins
+    if {[dict get $upper $key]} {
+      incr upper_pins
       dict set opened $net 1
     }
   }
 }
 foreach net [dict keys $opened] {
-  open_net $net "a pin in pieces"
+  open_net $net "a pin that reaches Metal2"
 }
 set kinds {}
-dict for {key value} $split {
+dict for {key value} $upper {
   if {$value} {
     lappend kinds $key
   }
 }
-puts "pins in pieces: [lsort $kinds]; $split_pins such pins on [dict size $opened] nets that are routed again"
+puts "pins that reach Metal2: [lsort $kinds]; $upper_pins such pins on [dict size $opened] nets that are routed again"
 
 # Open the nets of the pins that stopped an earlier attempt
 foreach name [read_names $back_end/eco_open_pins.txt] {
