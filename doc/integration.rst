@@ -470,6 +470,9 @@ Known weaknesses
 - The setup margin at SS is 1.8 ps and the hold margin at FF 4.7 ps (r11). The rerouting repair of
   the ECO stage (hold buffers, or setup that cell swaps cannot mend) has not run to the end on a
   routed database, and setup misses are mended by SLVT swaps in place.
+- The hold margin at FF (4.7 ps) lies within the 4 to 6 ps by which hold inside a block read worse in
+  flat timing at a top than in the block alone, in the notes of the sign-off tool for this kit. Time
+  the row flat at FF for hold, with the hand-off netlist and SPEF of each instance.
 - The stream port clock taps are balanced 25 ps ahead of the mean from a reading of the r07 layout.
 - On a uniform 50 um bump grid, five of the eight instances of a row exceed the 2% drop limit on one
   rail, the worst at 2.61% (see Bumps). The chip must give each instance a bump column of each rail

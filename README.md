@@ -95,7 +95,9 @@ Open, and known weaknesses:
   70% of that pass on DRT-1231 (a pin without an access point). Setup misses are mended by SLVT swaps
   in place.
 - The setup margin at SS is 1.8 ps and the hold margin at FF 4.7 ps. `runs/paths.rst` names what sets
-  each class of paths and what to try next.
+  each class of paths and what to try next. The sign-off tool's notes for this kit report hold inside
+  a block 4 to 6 ps worse in flat timing at a top than in the block alone, so the hold margin may not
+  survive flat timing of the row; the integration notes ask for it.
 - The drop meets 2% only where the chip gives each instance a bump column of each rail within 30 um
   of both its edges. The die is not a whole number of 50 um bump pitches wide, so on a uniform 50 um
   grid five of the eight instances of a row exceed 2% on one rail, the worst at 2.61% on VDD at a
