@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW := build/flow
 STAMPS := $(FLOW)/stamps
 
