@@ -468,8 +468,10 @@ Known weaknesses
 ----------------
 
 - The setup margin at SS is 1.8 ps and the hold margin at FF 4.7 ps (r11). The rerouting repair of
-  the ECO stage (hold buffers, or setup that cell swaps cannot mend) has not run to the end on a
-  routed database, and setup misses are mended by SLVT swaps in place.
+  the ECO stage (hold buffers, or setup that cell swaps cannot mend) runs to the end on a routed
+  database, but in its only trial the reroute left hold misses of up to 4.5 ps and 36 slew misses
+  against a stricter trial SDC, and a second round was not run. Setup misses are mended by SLVT
+  swaps in place.
 - The hold margin at FF (4.7 ps) lies within the 4 to 6 ps by which hold inside a block read worse in
   flat timing at a top than in the block alone, in the notes of the sign-off tool for this kit. Time
   the row flat at FF for hold, with the hand-off netlist and SPEF of each instance.

@@ -5,7 +5,7 @@
 # locked, so that only new and resized cells move; the wires of every net on a new, resized or moved
 # cell are taken out; and the incremental global router gives those nets new routes. A design that
 # meets both is passed on as it is, as 5_3_eco.odb with its extraction. A repaired one is written as
-# 5_2_eco_placed.odb with the list of nets to route again, and flow/eco_route.sh routes them in detail.
+# 5_2_eco_placed.odb with the list of nets to route again, and flow/eco_route.sh routes it in detail.
 source build/flow/platform.tcl
 source flow/corners.tcl
 source flow/routed.tcl

@@ -1,10 +1,11 @@
 #!/bin/bash
 # Detailed route of the ECO, repeated while a pin stops it
 # usage: flow/eco_route.sh LOGS OPENROAD-COMMAND...
-# Runs flow/eco_route.tcl when flow/eco.tcl has left nets to route. The router can stop with DRT-1231
-# (a pin without an access point) on a net that kept its wires; the pin is then added to
-# eco_open_pins.txt, whose nets the next attempt routes again from their guides. A run stops after
-# four attempts, on a pin that was opened already, or on any other error.
+# Runs flow/eco_route.tcl when flow/eco.tcl has left nets to route. By default that routes every net
+# again from its guides; with ECO_ROUTE_ALL=0 it routes the changed nets around the others' wires.
+# The router can then stop with DRT-1231 (a pin without an access point) on a net that kept its
+# wires; the pin is added to eco_open_pins.txt, whose nets the next attempt routes again from their
+# guides. A run stops after four attempts, on a pin that was opened already, or on any other error.
 set -o pipefail
 back_end=${BACK_END:-build/cts}
 logs=$1

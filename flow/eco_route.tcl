@@ -3,10 +3,11 @@
 # routes those nets in detail around the wires of every other net. A net that keeps its wires loses its
 # guides: the detailed router assigns tracks to every net with guides, on top of the wires it keeps
 # (966,000 wires in run r10), and it counts a net with wires and no guides as routed.
-# With ECO_ROUTE_ALL set to 1, every net loses its wires and keeps its guides, and the router routes the
-# whole design again from the global routes, the repaired nets' new ones among them. This serves when
-# routing around the kept wires leaves markers, as in run r10.
-# Otherwise some nets that keep their wires are routed again too. For a net with wires, the router takes a pin
+# By default every net loses its wires and keeps its guides, and the router routes the whole design
+# again from the global routes, the repaired nets' new ones among them: in run r10 that ended with no
+# marker (attempt 13), where routing around the kept wires left 186 (attempt 12). With ECO_ROUTE_ALL
+# set to 0 only the repaired nets and the nets below are routed, around the wires of the others.
+# Some nets that keep their wires are routed again too. For a net with wires, the router takes a pin
 # into a tile when a wire end or a via of the net in that tile lies on one of the pin's shapes, and
 # stops with DRT-1231 when none of the pin's access points lies in the tile. On a pin whose shapes
 # reach Metal2, a Metal2 wire can end on the pin away from its access points, and a tile edge can fall
@@ -79,7 +80,7 @@ proc open_net {net reason} {
   dict set ::reroute $net 1
 }
 
-set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"}]
+set route_all [expr {![info exists ::env(ECO_ROUTE_ALL)] || $::env(ECO_ROUTE_ALL) ne "0"}]
 if {$route_all} {
   set destroyed 0
   foreach net [$block getNets] {

@@ -100,14 +100,16 @@ something follows the table.
      - 17,367 (sign-off cell area)
      - ``r09_stream_taps_grid.rst``
    * - r10
-     - ECO trial on the r09 routes, trial SDC; guides only on the rerouted nets; killed for memory
-       four times in the first pass of detailed route; a fifth, alone on the machine, peaked at
-       39.2 GB and stopped at 70% of that pass on DRT-1231
-     - +5.2 (trial SDC, estimate after repair; -28.7 routed)
+     - ECO trial on the r09 routes, trial SDC; attempts 5 to 11 stopped for memory or on DRT-1231;
+       attempt 12 routed the changed nets and 28,090 more around the kept wires; attempt 13 routed
+       every net again from its guides (the stage's default since)
+     - +5.2 (trial SDC, estimate after repair; -28.7 routed); extracted +5.3 (attempt 12), +3.2
+       (attempt 13)
      - 0
-     - +5.0 (estimate after repair; -7.9 routed)
+     - +5.0 (estimate after repair; -7.9 routed); extracted -36.7 on 16 endpoints (attempt 12),
+       -4.5 on 17 endpoints (attempt 13)
      - congested (incremental route)
-     - not reached (2,032 violations at 60% of the first pass)
+     - 186 router markers (attempt 12); 0 (attempt 13), with 36 slew misses
      - +0.8% (3,032 buffers)
      - ``r10_eco_trial.rst``
    * - r11

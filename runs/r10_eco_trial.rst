@@ -5,7 +5,11 @@ Run r10 is a trial of the ECO stage's second path, the repair with new cells and
 never completed. It ran the stage of commit 1210912 on a copy of the r09 routed database and its
 extraction, 4 threads, with a trial copy of the functional SDC. Attempts 7 and 8 ran the stage of
 commit 1caaa3f, which takes the guides off every net that keeps its wires before detailed routing.
-Nothing of the trial is part of a release.
+Attempts 10 to 13 ran the detailed route alone, at 8 threads, from the database that the stage wrote
+right before it (the repaired and legalized design with its incremental global routes): attempt 10
+with a scratch script, attempts 11 to 13 with the stage's own route step (``flow/eco_route.sh`` and
+``flow/eco_route.tcl``) of commits e1887c3, b5c0ef6 and f79bce6. Nothing of the trial is part of a
+release.
 
 The trial's SDC differed from the specified one in two lines only, to make real misses on a design
 that meets timing: the setup uncertainty was 60 ps instead of 30, and the hold uncertainty 20 ps
@@ -25,10 +29,21 @@ instead of 8. Every figure below is timed against that trial SDC, not against th
                         assignment of 966,000 wires; first pass at 20% with 0 violations
    guides cleared       135,875 nets keep their wires and lose their guides; 39,588 guides of the
                         6,055 rerouted nets read, track assignment of 33,315 wires
-   run                  killed for memory four times in the router's first pass, twice with every
+   attempts 5 to 9      killed for memory four times in the router's first pass, twice with every
                         guide (27.1 and 37.9 GB) and twice with the guides cleared (22.7 and
                         25.9 GB); alone on the machine, 39.2 GB at most, 2,032 violations at
                         60% of the first pass, then DRT-1231 at 70%; no 5_3_eco.odb written
+   attempts 10 and 11   the nets of the stopping pins opened, then every net on a pin in Metal1
+                        pieces (678 nets): both stopped in the third pass on DRT-1231, on the
+                        scan-enable and then the scan-input pins of SDFHx1 registers
+   attempt 12           every non-clock net on a pin with Metal2 shapes routed again (28,090 nets,
+                        34,145 in all): the route completes, 31 passes in 1 h 52 min, 42.8 GB peak;
+                        186 markers, 173 of them between nets that kept their wires; extracted
+                        setup +5.3 ps, hold -36.7 ps on 16 endpoints (scan inputs)
+   attempt 13           every net routed again from its guides (ECO_ROUTE_ALL=1): the route
+                        completes with no marker, 7 passes in 1 h 4 min, 42.2 GB peak; extracted
+                        setup +3.2 ps, hold -4.5 ps on 17 endpoints, 36 slew misses (329.1 ps
+                        against 320 ps at worst)
 
 Cause of RSZ-0074
 -----------------
@@ -210,24 +225,118 @@ not tried is the one that the sign-off tool's closing notes give for holding oth
 each untouched net special, with its shapes as special wires, so that the router treats them as
 fixed shapes.
 
+Attempts 10 to 13: what stops the route and what completes it
+---------------------------------------------------------------
+
+Attempt 10 took attempt 9 again with the net of the pin that had stopped it (``net13793``, a
+scan-enable net with 106 guides) opened: its wires taken out, its guides kept. With 8 threads, pin
+access took 6:39, and the first pass completed for the first time, in 16:52 at 39.3 GB, with 2,878
+violations. The second pass left 408. The third stopped on two more pins, reported by two threads:
+
+::
+
+   [ERROR DRT-1231] Pin u_window.west_source\[443\]$_DFFE_PP_/SE does not have access point
+   [ERROR DRT-1231] Pin u_window.column_history\[457\]$_DFFE_PP_/SE does not have access point
+
+The cause was read in the router's source (``FlexDRWorker::initNets_searchRepair_pin2epMap`` and
+``initNet_term_helper``) and on the database. For a net that has wires, the router takes a pin into
+a tile when a wire end or a via of the net in that tile lies on one of the pin's shapes, and stops
+when none of the pin's access points lies in the tile. The scan-enable pin of SDFHx1 is two Metal1
+legs 1 um apart joined by a Metal2 bar, with its access point on one leg; on each stopping pin a
+Metal2 wire of the kept routes ends on the bar a few nanometres beside the access point, so a tile
+edge can fall between the two. A net routed afresh connects at access points only, which is why a
+full route never met this.
+
+Attempt 11, the stage's route step of e1887c3, opened every non-clock net on a pin whose Metal1
+shapes fall apart in pieces: 678 nets, 6,733 to route in all. Pin access took 5:40, the first pass
+18:37 (9,873 violations), the second left 953, and the third stopped on the scan inputs of two
+SDFHx1 registers. That pin's Metal1 is one piece, but it has a Metal2 shape, and the kept Metal2
+wire ends on it about 90 nm from its access point:
+
+::
+
+   [ERROR DRT-1231] Pin u_window.west_column\[1\].u_column.sum3_s1\[0\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_window.u_params0.scale1\[11\]$_DFF_P_/SI does not have access point
+
+The stage's script had added only the first of the two pins and started a second attempt, which
+was stopped by hand; the script now adds every pin that an attempt reports.
+
+Attempt 12, the route step of b5c0ef6, opened every non-clock net on a pin with shapes above
+Metal1: 42,624 such pins of ten kinds (SDFHx1 D, SI and SE, DFFASRHQNx1 RESETN and SETN, NAND3x2 A,
+and the A and B pins of XOR2x1 and XNOR2x1) on 28,090 nets, so 34,145 nets were routed and 107,785
+kept their wires. The route ran to its end for the first time:
+
+::
+
+   pin access         6:23
+   pass 0             22:45, 28,348 violations, 39.8 GB
+   passes 1 to 4      1,257, 828, 191, 154
+   passes 5 to 16     between 154 and 149
+   passes 17 to 30    between 390 and 164, ending at 186
+   detailed route     1 h 52 min, 41.8 GB peak (the whole step 2 h 2 min, 42.8 GB)
+   antennas           0 net and 0 pin violations
+   extracted          setup +5.3 ps at SS (0 endpoints); hold -36.7 ps at FF, TNS -144.7 ps,
+                      16 endpoints; no slew, capacitance or fanout violation
+
+The 186 markers were sorted by the nets they name (a scratch count on the written database, not
+committed):
+
+::
+
+   126  end-of-line keep-out, M2     kept + kept
+    12  short, M2                    kept + kept
+     7  short, M2                    kept + rerouted
+     6  metal spacing, M3            kept + VSS
+     6  metal spacing, M2            kept + kept
+     5  short, M3                    kept + kept
+     5  end-of-line spacing, M2      kept + kept
+    19  others, M1 to M5, V3         kept, opened, VSS or a cell
+
+173 of the 186 name only nets that kept their wires, which had no marker in the r09 route. One
+reading is that the router reroutes nets with wires too in a tile with markers, and a kept net has
+no guides left to be routed back by; this was not traced. Of the 16 failing hold endpoints, 13 are
+SDFHx1 scan inputs, one a data input and two the write data of a window macro (-1.5 and -0.7 ps, an
+estimate on the typical-only macro view). The scan-input nets were opened and routed again after the
+repair had timed them on their old wires. The worst path runs from ``u_writeback.west_port[287]`` through a hold buffer into
+``u_window.west_source[249]/SI``, with 57.7 ps more clock delay at the capture register than at the
+launch; how much its new wire changed against the old one was not measured.
+
+Attempt 13, the route step of f79bce6 with ``ECO_ROUTE_ALL=1``, takes the wires off every net and
+routes the whole design again from the incremental global routes, the way the sign-off tool's
+closing notes give for an ECO whose kept wires stop the router. 141,930 nets were routed from
+1,240,282 guides. It completed with no marker:
+
+::
+
+   pin access         5:10
+   passes 0 to 6      30,764, 3,771, 2,498, 84, 7, 7, 0 violations (r11's full route: 30,838,
+                      3,835, 2,591, 91, 21, 12, 12, 0)
+   detailed route     1 h 4 min, 41.2 GB peak (the whole step 1 h 12 min, 42.2 GB)
+   antennas           0 net and 0 pin violations
+   extracted          setup +3.2 ps at SS (0 endpoints); hold -4.5 ps at FF, TNS -38.4 ps,
+                      17 endpoints; 36 max-slew misses, the worst 329.1 ps against 320 ps, and no
+                      capacitance or fanout miss
+
+Hold was +5.0 ps after the repair, estimated with the old wires of the unchanged nets. With every
+net routed again, 15 of the 17 failing endpoints are SDFHx1 scan inputs (the worst again
+``u_window.west_source[249]/SI``, -4.5 ps), and two are write-data pins of a window macro (-2.1 and
+-1.9 ps, estimates). The slew
+misses lie on pins of one group of cells (``_2214xx_`` and ``place12281``), which were not traced to
+their net. A second round of the repair on this database, with the new wires, is the next step; it
+was not run.
+
+The stage now routes every net by default, since that is the way that ended with no marker, and
+``ECO_ROUTE_ALL=0`` keeps the route around the kept wires.
+
 Not checked
 -----------
 
-The extracted timing after the repair, the router's markers, the runtime and peak memory of a
-complete stage, and sign-off's own timing of a result are not known, since no attempt got past the
-router's first pass. The router had found no violation at 20% of that pass with every guide, and
-2,032 at 60% with the guides cleared, when attempt 9 stopped on DRT-1231. That a net without guides keeps its wires exactly through a
-complete route was not seen. The 2,032 violations of attempt 9's first pass were not read, so
-whether they lie on the rerouted nets, on their neighbours or on nets without guides is not known.
-Sign-off timing (``signoff run --only timing``) was not run, since there was no ECO database to
-finish.
-
-Detailed routing repeats pin access for every instance (10 to 13 minutes at 4 threads) however small
-the change. Pin access completed in attempts 5 to 9 with no standard-cell pin without an access
-point, yet attempt 9 stopped on DRT-1231 at 70% of the first pass, on the scan-enable pin of a
-register (``u_feed.u_input.entry[44]``). Whether its net was one of the rerouted nets was not
-checked. The sign-off tool's closing notes give the remedy for an untouched net: take out that
-net's wires too and route again. The stage has no step for it, and that remedy was not tried. The database that the stage writes keeps guides only on the rerouted nets,
-which no later stage reads. The leftover-hold step is checked only on the probe,
-since ``repair_timing`` left nothing in the trial. The stage's branch for a design that meets both
-setup and hold, and its swap path, were not rerun after the change; their commands are unchanged.
+Sign-off's own timing, routing, DRC and LVS checks were not run on the trial's results: the trial SDC
+differs from the specified one, and no finish stage was run on them. A second round of the repair
+on the rerouted database was not run, so the stage has not shown that it closes the misses that a
+reroute leaves. Why the route around the kept wires leaves markers between kept nets (attempt 12)
+was not traced. The extraction after attempt 13 changes every net, so its slacks are not those of
+r09 plus the repair alone. The leftover-hold step is checked only on the probe, since
+``repair_timing`` left no endpoint in the trial. The stage's branch for a design that meets both
+setup and hold was run again on r11's routed database at commit e1887c3 and wrote a database byte
+for byte equal to r11's.

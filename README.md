@@ -34,7 +34,10 @@ project's report scripts and the documents. The release run repeats every sign-o
 
 Commits after the release add its record and documents, and commit `255fca4` makes global placement
 pull stray stream port registers back to the others. That change moves four registers, so `make
-signoff` on main no longer rebuilds the released layout; it has run through the tree stage only.
+signoff` on main no longer rebuilds the released layout; it has run through the tree stage only. Commits
+`e1887c3` to the present move the ECO stage's detailed route into `flow/eco_route.sh` and
+`flow/eco_route.tcl`. The stage's branch for a design that meets timing is unchanged: run on r11's
+routed database at `e1887c3` it wrote r11's database byte for byte.
 
 The RTL is frozen at commit `2dee7e6` (see the specification). An RTL change now needs a reason from
 a report, a review or a failing test.
@@ -86,14 +89,16 @@ and the arrival window, and the integration notes.
 
 Open, and known weaknesses:
 
-- The ECO stage's rerouting repair (hold buffers, or setup that cell swaps cannot mend) now gets
-  through repair and the incremental global route on a routed database, but its detailed route has
-  not completed (`runs/r10_eco_trial.rst`). On the r09 routes with a stricter trial SDC the repair
-  took hold from -7.9 to +5.0 ps and setup from -28.7 to +5.2 ps (estimated on the changed nets). The
-  stage now leaves guides only on the 6,055 rerouted nets, but the router's first pass still builds
-  every tile of the die and needs about 40 GB, and the one run with the machine to itself stopped at
-  70% of that pass on DRT-1231 (a pin without an access point). Setup misses are mended by SLVT swaps
-  in place.
+- The ECO stage's rerouting repair (hold buffers, or setup that cell swaps cannot mend) now runs to
+  the end on a routed database, but it has not closed one (`runs/r10_eco_trial.rst`). On the r09
+  routes with a stricter trial SDC the repair took hold from -7.9 to +5.0 ps and setup from -28.7 to
+  +5.2 ps, estimated on the changed nets. Its detailed route runs in a session of its own
+  (`flow/eco_route.sh`, about 42 GB). Routing only the changed nets around the kept wires stopped on
+  DRT-1231 on pins that reach Metal2; with the nets on such pins opened too it completed, but left
+  186 router markers between kept nets. Routing every net again from its guides, now the default,
+  completed with no marker in 1 h 12 min, and left hold at -4.5 ps on 17 endpoints (mostly scan
+  inputs) and 36 slew misses, against the trial SDC. A second round of the repair on the rerouted
+  wires was not run. Setup misses are still mended first by SLVT swaps in place.
 - The setup margin at SS is 1.8 ps and the hold margin at FF 4.7 ps. `runs/paths.rst` names what sets
   each class of paths and what to try next. The sign-off tool's notes for this kit report hold inside
   a block 4 to 6 ps worse in flat timing at a top than in the block alone, so the hold margin may not
