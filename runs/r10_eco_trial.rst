@@ -322,8 +322,14 @@ net routed again, 15 of the 17 failing endpoints are SDFHx1 scan inputs (the wor
 ``u_window.west_source[249]/SI``, -4.5 ps), and two are write-data pins of a window macro (-2.1 and
 -1.9 ps, estimates). The slew
 misses lie on pins of one group of cells (``_2214xx_`` and ``place12281``), which were not traced to
-their net. A second round of the repair on this database, with the new wires, is the next step; it
-was not run.
+their net.
+
+A second round of the repair ran on attempt 13's database and extraction, up to the detailed route
+(the stage of ca8d14b, 4 threads, 187 s, 4.3 GB): it resized 3 cells for setup and inserted 88 hold
+buffers (RSZ-0032), and estimated setup +6.2 ps and hold +5.0 ps on the changed nets, with 307
+changed cells and 614 nets to route. Its detailed route, about 75 minutes with every net, was not
+run, so whether the second round closes is not known. The stage does not repair slew, so the 36
+slew misses would stay.
 
 The stage now routes every net by default, since that is the way that ended with no marker, and
 ``ECO_ROUTE_ALL=0`` keeps the route around the kept wires.
@@ -333,8 +339,8 @@ Not checked
 
 Sign-off's own timing, routing, DRC and LVS checks were not run on the trial's results: the trial SDC
 differs from the specified one, and no finish stage was run on them. A second round of the repair
-on the rerouted database was not run, so the stage has not shown that it closes the misses that a
-reroute leaves. Why the route around the kept wires leaves markers between kept nets (attempt 12)
+on the rerouted database ran up to its detailed route only, so the stage has not shown that it
+closes the misses that a reroute leaves. Why the route around the kept wires leaves markers between kept nets (attempt 12)
 was not traced. The extraction after attempt 13 changes every net, so its slacks are not those of
 r09 plus the repair alone. The leftover-hold step is checked only on the probe, since
 ``repair_timing`` left no endpoint in the trial. The stage's branch for a design that meets both

@@ -98,7 +98,9 @@ Open, and known weaknesses:
   186 router markers between kept nets. Routing every net again from its guides, now the default,
   completed with no marker in 1 h 12 min, and left hold at -4.5 ps on 17 endpoints (mostly scan
   inputs) and 36 slew misses, against the trial SDC. A second round of the repair on the rerouted
-  wires was not run. Setup misses are still mended first by SLVT swaps in place.
+  wires estimated setup +6.2 ps and hold +5.0 ps with 88 more hold buffers, but its detailed route
+  was not run, and the stage does not repair slew. Setup misses are still mended first by SLVT swaps
+  in place.
 - The setup margin at SS is 1.8 ps and the hold margin at FF 4.7 ps. `runs/paths.rst` names what sets
   each class of paths and what to try next. The sign-off tool's notes for this kit report hold inside
   a block 4 to 6 ps worse in flat timing at a top than in the block alone, so the hold margin may not
