@@ -121,6 +121,16 @@ something follows the table.
      - 0 router markers; sign-off drc passes
      - 17,367 (sign-off cell area)
      - ``r11_clean_rebuild.rst``
+   * - r12
+     - ``make global_route`` in a fresh clone of 0c8a540 (stream register pull); stopped there for
+       memory, database lost
+     - +10.3 (global route)
+     - 0
+     - +14.9 (global route)
+     - 0 congested cells after repair
+     - not routed
+     - n/a
+     - ``r12_partial_rebuild.rst``
    * - release 1.0
      - ``signoff run --release`` at 8e1d6c8 on the r11 build
      - +1.8

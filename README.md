@@ -115,8 +115,9 @@ Open, and known weaknesses:
   release 1.0 four stream port registers stand 76 to 93 um from their pins, pulled south by their few
   loads, and have a clock tap of their own. After the release, commit 255fca4 makes global placement
   pull such registers back to the others; on the r09 grid the tree stage then built a single stream
-  tap with unchanged setup, but the change has run only through the tree stage and `signoff run
-  --early`. The next rebuild takes it to sign-off.
+  tap with unchanged setup. A clean rebuild of `0c8a540` (run r12, `runs/r12_partial_rebuild.rst`)
+  pulled the four registers, built one stream tap, and matched r11's setup and hold at global route,
+  but was stopped there for memory; the change has not been routed or signed off.
 - The locked macro power for the drop analysis (3 and 2 mW) is added by `signoff` to the macros' own
   Liberty power, so a window macro counts about 7.5 mW and a stripe macro about 5.8 mW, where the
   requirements take 2 and 3 mW a macro. The limit is kept as locked, and the drop meets 2% with it.
