@@ -80,6 +80,7 @@ proc open_net {net reason} {
   dict set ::reroute $net 1
 }
 
+# Open every net, or else every net on a pin that reaches Metal2
 set route_all [expr {![info exists ::env(ECO_ROUTE_ALL)] || $::env(ECO_ROUTE_ALL) ne "0"}]
 if {$route_all} {
   set destroyed 0
@@ -95,39 +96,39 @@ if {$route_all} {
     dict set reroute $net 1
   }
   puts "every net routed again from its guides: wires taken off $destroyed nets"
-}
-
-# Open every net on a pin that reaches Metal2
-set upper [dict create]
-set upper_pins 0
-set opened [dict create]
-foreach inst [expr {$route_all ? {} : [$block getInsts]}] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
-        || [dict exists $reroute $net]} continue
-    set key [$master getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $upper $key]} {
-      dict set upper $key [reaches_metal2 [$iterm getMTerm]]
-    }
-    if {[dict get $upper $key]} {
-      incr upper_pins
-      dict set opened $net 1
+} else {
+  set upper [dict create]
+  set upper_pins 0
+  set opened [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+          || [dict exists $reroute $net]} continue
+      set key [$master getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $upper $key]} {
+        dict set upper $key [reaches_metal2 [$iterm getMTerm]]
+      }
+      if {[dict get $upper $key]} {
+        incr upper_pins
+        dict set opened $net 1
+      }
     }
   }
-}
-foreach net [dict keys $opened] {
-  open_net $net "a pin that reaches Metal2"
-}
-set kinds {}
-dict for {key value} $upper {
-  if {$value} {
-    lappend kinds $key
+  foreach net [dict keys $opened] {
+    open_net $net "a pin that reaches Metal2"
   }
+  set kinds {}
+  dict for {key value} $upper {
+    if {$value} {
+      lappend kinds $key
+    }
+  }
+  puts "pins that reach Metal2: [lsort $kinds]; $upper_pins such pins on [dict size $opened] nets that\
+    are routed again"
 }
-puts "pins that reach Metal2: [lsort $kinds]; $upper_pins such pins on [dict size $opened] nets that are routed again"
 
 # Open the nets of the pins that stopped an earlier attempt
 foreach name [read_names $back_end/eco_open_pins.txt] {

@@ -123,7 +123,7 @@ something follows the table.
      - ``r11_clean_rebuild.rst``
    * - r12
      - ``make global_route`` in a fresh clone of 0c8a540 (stream register pull); stopped there for
-       memory, database lost
+       memory, global-route database lost
      - +10.3 (global route)
      - 0
      - +14.9 (global route)

@@ -9,7 +9,7 @@ from the make output of the run (its stage logs of global routing were overwritt
 
 ::
 
-   synthesis          136 s (124,823 cells, as r11)
+   synthesis          136 s, a netlist byte for byte equal to r11's
    placement          global 418 s: "pulled 4 of 152 stream port registers to (86.8, 253.8) um"
                       (head_beat[10], [13], [14] and [15], from 79 to 90 um west-east and 184 to
                       193 um south-north); detailed 70 s, setup +21.5 ps at SS on the placement
@@ -21,8 +21,9 @@ from the make output of the run (its stage logs of global routing were overwritt
 A second ``make signoff`` was then started by mistake in the same folder while the first was still
 writing its global-route outputs. Stopping it made make delete ``5_1_grt.odb`` as the target of an
 interrupted recipe, and its ``tee`` had truncated the stage's log. A third make from global routing
-was stopped when the ECO trial took the memory, and make deleted the target again. So r12 leaves no
-database; the figures above are those printed by the first make.
+was stopped when the ECO trial took the memory, and make deleted the target again. So r12 leaves its
+databases up to the tree stage but none of global routing; the figures above are those printed by
+the first make.
 
 What it shows: the pull moves the four far stream registers next to the others in a clean build,
 the tree stage builds a single stream tap, and timing at global route matches r11's. The routed

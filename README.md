@@ -34,9 +34,9 @@ project's report scripts and the documents. The release run repeats every sign-o
 
 Commits after the release add its record and documents, and commit `255fca4` makes global placement
 pull stray stream port registers back to the others. That change moves four registers, so `make
-signoff` on main no longer rebuilds the released layout; it has run through the tree stage only. Commits
-`e1887c3` to the present move the ECO stage's detailed route into `flow/eco_route.sh` and
-`flow/eco_route.tcl`. The stage's branch for a design that meets timing is unchanged: run on r11's
+signoff` on main no longer rebuilds the released layout; it has run through global routing only
+(r12). Commits `e1887c3` to the present move the ECO stage's detailed route into `flow/eco_route.sh`
+and `flow/eco_route.tcl`. The stage's branch for a design that meets timing is unchanged: run on r11's
 routed database at `e1887c3` it wrote r11's database byte for byte.
 
 The RTL is frozen at commit `2dee7e6` (see the specification). An RTL change now needs a reason from
