@@ -1,10 +1,11 @@
 # Timing ECO on the routed database
 # Reads the routed design with its extracted wires at both corners. A setup miss at SS is first
 # repaired by swapping cells for faster ones of the same footprint, which keeps every pin and wire in
-# place. What is left, and any hold miss at FF, is repaired in place: cells already in the design are
-# locked, so that only new and resized cells move; the wires of every net on a new, resized or moved
-# cell are taken out; and the incremental global router gives those nets new routes. A design that
-# meets both is passed on as it is, as 5_3_eco.odb with its extraction. A repaired one is written as
+# place. What is left, any hold miss at FF and any clock leaf with a slow clock pin are repaired in
+# place: cells already in the design are locked, so that only new and resized cells move; the wires of
+# every net on a new, resized or moved cell, and of every split clock leaf, are taken out; and the
+# incremental global router gives those nets new routes. A design that meets both and has no slow
+# clock leaf is passed on as it is, as 5_3_eco.odb with its extraction. A repaired one is written as
 # 5_2_eco_placed.odb with the list of nets to route again, and flow/eco_route.sh routes it in detail.
 source build/flow/platform.tcl
 source flow/corners.tcl
@@ -147,7 +148,112 @@ proc swap_slew_drivers {limit report_file} {
   puts [format "slew: %d drivers swapped, hold %.1f ps" [llength $swapped] $hold_after]
 }
 
+# Find the clock leaves whose register clock pins have slow edges
+# Sign-off limits the slew at register clock pins to 60 ps at TT. On r14 one leaf of 40 registers,
+# spread over 10 by 21 um and wired mostly on M2 and M3, reached 64.3 ps at TT, and 67.9 ps at SS on
+# both this stage's extraction and sign-off's; no other leaf passed 56.3 ps at SS. The search runs at
+# SS, where TT read 0.947 of SS on that leaf, so a limit of 57 ps at SS is about 54 ps at TT.
+proc slow_leaves {limit} {
+  set leaves [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $limit} {
+      dict set leaves $net $worst
+    }
+  }
+  return $leaves
+}
+
+# Give the mean of some integers, rounded
+proc mean_of {values} {
+  return [expr {round(double([tcl::mathop::+ {*}$values]) / [llength $values])}]
+}
+
+# Split slow clock leaves
+# As the tree stage does for a leaf of more than 40 registers, the registers of a slow leaf are split
+# in two along its longer side, and the half whose centre lies farther from the leaf buffer moves to
+# a twin of that buffer on the same parent net, placed at the half's centre. The leaf buffer moves to
+# the centre of the registers that it keeps. Returns the nets whose pins changed.
+proc split_leaves {leaves report_file} {
+  set block [ord::get_db_block]
+  set report [open $report_file w]
+  set changed {}
+  set index 0
+  dict for {net worst} $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      close $report
+      error "slow clock leaf [$net getName] has no buffer driving it"
+    }
+    set buffer [$driver getInst]
+    set parent [[$buffer findITerm A] getNet]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} continue
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend sinks [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set middle [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$middle - 1}]]
+    set high [lrange $sorted $middle end]
+    set box [$buffer getBBox]
+    set origin [expr {$axis == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    set centre_low [mean_of [lmap sink $low {lindex $sink $axis}]]
+    set centre_high [mean_of [lmap sink $high {lindex $sink $axis}]]
+    set half [expr {abs($centre_high - $origin) >= abs($centre_low - $origin) ? $high : $low}]
+    set rest [expr {$half eq $high ? $low : $high}]
+    set x [mean_of [lmap sink $half {lindex $sink 1}]]
+    set y [mean_of [lmap sink $half {lindex $sink 2}]]
+    set rest_x [mean_of [lmap sink $rest {lindex $sink 1}]]
+    set rest_y [mean_of [lmap sink $rest {lindex $sink 2}]]
+
+    set name clock_eco_split_$index
+    incr index
+    set master [$buffer getMaster]
+    set twin [odb::dbInst_create $block $master $name]
+    $twin setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $twin setPlacementStatus PLACED
+    $buffer setPlacementStatus PLACED
+    $buffer setLocation [expr {$rest_x - [$master getWidth] / 2}] [expr {$rest_y - [$master getHeight] / 2}]
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $parent
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $half {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lappend changed $net $parent $twin_net
+    set line [format "%s: %d registers, worst clock-pin slew %.1f ps at SS; %d moved to %s (%s)" \
+      [$net getName] [llength $sinks] $worst [llength $half] $name [$master getName]]
+    puts "clock split: $line"
+    puts $report $line
+  }
+  close $report
+  return $changed
+}
+
 swap_slew_drivers 310 $reports/eco_slew_search.rpt
+set slow [slow_leaves 57.0]
+puts "clock leaves with a clock pin over 57 ps at SS: [dict size $slow]"
 
 if {$setup_slack < 0} {
   swap_setup_paths 5
@@ -156,7 +262,7 @@ if {$setup_slack < 0} {
   puts [format "after the swaps: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 }
 
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![dict size $slow]} {
   puts "no rerouting repair needed"
   write_db $back_end/5_3_eco.odb
   file copy -force $back_end/5_2_route.spef $back_end/5_3_eco.spef
@@ -181,6 +287,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   if {![grt::have_routes]} {
     error "$back_end/5_2_route.odb holds no global routes"
   }
+
+  # Split the slow clock leaves on the router's grid, so that their nets are routed again
+  set split_nets [split_leaves $slow $reports/eco_clock_split.rpt]
 
   # Repair setup at SS, then hold at FF
   # The nets that the resizer changes are estimated on their new global routes, and the rest keep
@@ -220,6 +329,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
         dict set touched $net 1
       }
     }
+  }
+  foreach net $split_nets {
+    dict set touched $net 1
   }
   foreach net [dict keys $touched] {
     if {[$net getWire] != "NULL"} {

@@ -159,4 +159,27 @@ check_antennas -report_file $reports/eco_antennas.rpt
 write_db $back_end/5_3_eco.odb
 extract_routes $back_end/5_3_eco.spef
 report_misses "after the repair, extracted"
+
+# Report the slowest register clock pin at SS, which flow/eco.tcl split leaves to keep under 57 ps
+set worst_clock_slew 0.0
+set worst_clock_pin ""
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > 57.0} {
+      incr over
+    }
+    if {$slew > $worst_clock_slew} {
+      set worst_clock_slew $slew
+      set worst_clock_pin $name
+    }
+  }
+}
+puts [format "register clock pins after the repair, extracted: worst slew %.1f ps at SS on %s, %d over 57 ps" \
+  $worst_clock_slew $worst_clock_pin $over]
 report_routed $reports eco
