@@ -299,13 +299,14 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && ![dict size $slow]} {
   buffer_hold_endpoints 3
   report_misses "after the repair, estimated on the changed nets"
 
-  # Legalize with the unchanged cells locked, so that only new and resized cells move
-  # The tap cells and the macros were locked before and stay locked.
+  # Legalize with the unchanged cells locked, so that only new, resized and moved cells move
+  # The tap cells and the macros were locked before and stay locked. A cell counts as unchanged only
+  # with its noted place and master: the leaf buffer that split_leaves moves must be legalized.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+        && [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
