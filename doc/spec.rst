@@ -472,6 +472,9 @@ the level of the quadrant taps, so their arrivals match each other and the mean 
 registers. SRAM clock pins are taken off before the tree is built and joined to the register tree after.
 Leaves take at most 40 registers within 40 um, and a leaf left with more registers by the leaf
 refinement is split in two, to keep clock-pin slew under the 60 ps that sign-off allows at TT.
+A leaf of 40 can still miss it once routed, if its wires stay on M2 and M3 (64.3 ps at TT on one leaf of
+r14), so the ECO stage splits in the same way, on the routed extraction, every leaf with a register
+clock pin over 57 ps at SS (about 54 ps at TT), and routes the changed nets again.
 The tree stage brings each branch to the mean arrival with delay buffers on placement parasitics;
 a memory branch's delay buffers stand at the memory end. The stream port registers get one tap for
 each group within 30 um, since stray ones stood 70 um south of the rest up to release 1.0. Note that the placement

@@ -161,3 +161,13 @@ something follows the table.
      - 0 router markers; sign-off drc passes; clocks fails (clock-pin slew 64.3 ps at TT, 13 pins)
      - 17,247 (sign-off cell area)
      - ``r14_reset_rebuild.rst``
+   * - r15
+     - r14's routes with the ECO stage of ``73c69e2`` (clock-leaf split at 57 ps at SS, every net
+       routed again from its guides) and finish, in the r14 clone; sign-off at ``7bf24c1``: SIGNOFF PASS
+     - +7.4
+     - 0
+     - +6.5
+     - 0
+     - 0 router markers; sign-off drc passes; clock-pin slew 54.1 ps at TT
+     - 17,249 (sign-off cell area)
+     - ``r15_clock_split.rst``
