@@ -278,7 +278,7 @@ Arrival window between neighbours
 Each hop from ``wb_out`` of one instance to ``wb_in`` of the next is a register-to-register path, so
 its setup and hold depend on the clock edges at the two ``clk`` pins. The window is given in the table
 below, as the time by which the clock at the eastern instance's ``clk`` pin may follow or lead the clock
-at its western neighbour's pin. It comes from the r13 abutment check, which joins two instances through
+at its western neighbour's pin. It comes from the r15 abutment check, which joins two instances through
 the SS and FF timing models with both ``clk`` pins on one net, a 5 um hop wire, 30 ps setup and 8 ps
 hold uncertainty, and 5% derates. A later eastern clock uses up hold slack and an earlier one uses up
 setup slack.
@@ -286,15 +286,15 @@ setup slack.
 .. list-table::
    :header-rows: 1
 
-   * - Eastern ``clk`` against western ``clk`` (r13)
+   * - Eastern ``clk`` against western ``clk`` (r15)
      - Bound
      - Set by
    * - Later by at most
-     - 74.1 ps
-     - Hold at FF (171.3 ps at SS)
+     - 76.7 ps
+     - Hold at FF (178.4 ps at SS)
    * - Earlier by at most
-     - 625.5 ps
-     - Setup at SS in flat timing (634.3 ps from the models, 786.9 ps at FF)
+     - 600.0 ps
+     - Setup at SS in flat timing (610.5 ps from the models, 775.3 ps at FF)
 
 ``scripts/abutment_window.tcl`` derives the window from the worst slacks and times the joined pair
 with the eastern clock moved to each edge and 1 ps beyond it, where the hop must fail. The models carry
@@ -305,12 +305,13 @@ is a bound, because the port registers arrive before the latest register. The TT
 the two and was not checked separately. A clock that runs east to west along the row suits the bus
 better than one that runs west to east.
 
-The earlier bound is the hop's setup slack at SS in flat timing of two r13 instances (see Flat timing of
-two neighbours), 8.8 ps less than the models give: flat timing derates the eastern instance's own path
+The earlier bound is the hop's setup slack at SS in flat timing of two r15 instances (see Flat timing of
+two neighbours), 10.5 ps less than the models give: flat timing derates the eastern instance's own path
 from ``wb_in`` to its port registers, which the models carry as fixed arcs. The later bound and the
-models' earlier bound come from the r13 views with the tree derate taken off: the latest clock tree
-path is 317.5 ps in the SS model and 246.2 ps in the FF model, which takes 15.9 and 12.3 ps off each
-edge at those corners. Release 1.0 gave 85.5 and 649.7 ps without that derate.
+models' earlier bound come from the r15 views with the tree derate taken off: the latest clock tree
+path is 300.6 ps in the SS model and 230.3 ps in the FF model, which takes 15.0 and 11.5 ps off each
+edge at those corners. r13's layout gave 625.5 and 74.1 ps; release 1.0 gave 85.5 and 649.7 ps without
+that derate.
 
 Flat timing of two neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
