@@ -62,6 +62,9 @@ they must.
 `make row-drop`'s script ran the drop at the other seven instances of a row and at r13's worst shift:
 ROW DROP PASS, worst 1.8616% on VDD at the 20.68 um shift and 1.8597% at instance 3 (r13: 1.861%).
 
+Not run on r15: `make handoff` (the hand-off set's SDC read-back and LVS netlist checks), the row
+sweep (`make row-sweep`) and a release run.
+
 ## Release 1.1, not declared
 
 Release 1.1 is a physical revision: a power grid that meets the 2% static drop at every bump alignment
